@@ -6,6 +6,7 @@ export NUM_CORES
 
 all: top-place
 
+include flow/stamps.mk
 include flow/hrm_slice.mk
 include flow/hrm_top.mk
 

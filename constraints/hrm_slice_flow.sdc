@@ -29,8 +29,11 @@ set outside [at_mean_arrival core_clk]
 
 # LANE INPUTS
 set lanes [get_ports {lane_valid lane_box lane_data}]
-set_input_delay {*}$outside -max 700 $lanes
-set_input_delay {*}$outside -min 0 $lanes
+set_input_delay {*}$outside -max 950 $lanes
+# The lanes reach the slice over the top's strip buffers and at least one partition
+# row of wire, so the top takes the hold margin of the lane register: 50 ps minimum
+# outside, which the top's hold repair holds it to through the slice views.
+set_input_delay {*}$outside -min 50 $lanes
 
 # INPUTS FROM TOP REGISTERS
 set registered [get_ports {rst_n launch_valid launch_slot rec_ready prune_en mbist_start}]
@@ -38,9 +41,15 @@ set_input_delay {*}$outside -max 400 $registered
 set_input_delay {*}$outside -min 0 $registered
 
 # OUTPUTS
-set results [get_ports {fifo_count box_count prune_valid prune_slot prune_tag prune_skip rec_valid rec_slot rec_data err_inactive err_unknown mbist_done mbist_fail}]
+set results [get_ports {prune_valid prune_slot prune_tag prune_skip rec_valid rec_slot rec_data err_inactive err_unknown mbist_done mbist_fail}]
 set_output_delay {*}$outside -max 800 $results
 set_output_delay {*}$outside -min 0 $results
+
+# The held counts add the lane register's words to the queue counts after
+# the flops, and in the top they feed only the ready flop's compare.
+set counts [get_ports {fifo_count box_count}]
+set_output_delay {*}$outside -max 600 $counts
+set_output_delay {*}$outside -min 0 $counts
 
 # SCAN
 set_input_delay {*}$outside -max 500 [get_ports scan_en]

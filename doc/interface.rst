@@ -158,18 +158,27 @@ Lane words and slices
 
 Each word goes to the slice given by ray bits [1:0]. A slice keeps box results
 in a box queue of four and all other words in one input FIFO of
-``FIFO_DEPTH`` entries. Words taken at one edge enter each queue in lane
-order, 0 first. Every cycle a slice issues one message to its pipeline: the
-head of the box queue if there is one, else the head of the FIFO. A ray done at
+``FIFO_DEPTH`` places. Words taken at one edge enter each queue in lane
+order, 0 first. They first land in the slice's lane register, which also
+serves as the last four places of the FIFO. Boxes move on at the next edge,
+and FIFO-bound words at the next edge at which all of them fit into the FIFO
+beside the words it holds before that edge. A word that the FIFO issues in
+the cycle before that edge is still counted there. Every cycle a
+slice issues one message to its
+pipeline: the oldest box, from the box queue or else from the lane register,
+if there is one, else the head of the FIFO. A box can therefore be issued in
+the cycle after the edge that took it, and any other word in the cycle after
+the next edge at the earliest. A ray done at
 the FIFO head waits while the slice's drain buffer (four records) has no slot
 that is not yet promised to a ray done already issued. A message that is not
 issued stays at its head.
 
 ``trv_ready`` is one registered signal for all four lanes. It is high for the
-next edge when, for every slice, the FIFO will have at least four free entries
+next edge when, for every slice, the FIFO will have at least four free places
 and the box queue will hold at most one box after this edge, counting the
 words taken at this edge and the box issued in this cycle, and assuming that
-the FIFO issues nothing in this cycle. It is low while ``mbist_en`` is high,
+the FIFO issues nothing in this cycle. Words in the lane register count in
+the queue that they go to. It is low while ``mbist_en`` is high,
 and while the core domain is in reset. When words spread evenly, one to each
 slice every cycle, ``trv_ready`` never falls: the block then sustains four
 results a cycle.
@@ -218,8 +227,9 @@ that is not active is answered with ``prune_skip`` 0.
 
 Answer latency is counted from the edge that takes the box (edge 0). The answer
 is valid in the cycle before edge ``5 + k``, where ``k`` is the number of boxes
-ahead of it in its slice's box queue (0 to 3), so the traversal unit samples it
-at edge 8 at the latest. Answers of one slice leave in the order in which the
+for the same slice that the same edge took on lower lanes (0 to 3), so the
+traversal unit samples it at edge 8 at the latest. The ready rule lets a slice
+take boxes only at an edge after which no older box of that slice waits. Answers of one slice leave in the order in which the
 slice took its boxes.
 
 Ray done and records

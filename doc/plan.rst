@@ -60,11 +60,15 @@ Data flow
    as the 128-bit payload word, so a ray done only selects it or the miss
    record. The FP16 conversion runs in stage R, away from the macro read.
 #. The north strip buffers each lane at its pins and spreads it to all four
-   slices, with one valid per slice. A slice writes the words it is given into
-   its queues at the accepting edge, so the top has no lane register.
+   slices, with one valid per slice. A slice takes the words it is given into
+   a lane register at the accepting edge and writes them into its queues at
+   the next edge. The top has no lane register, and every lane input of a
+   slice ends at a flop.
 #. Triangle hits, instance messages, ray dones and unknown types go into one
-   input FIFO of ``FIFO_DEPTH`` entries, which takes up to four writes and one
-   read a cycle. Box results go into a box queue of four, which is issued
+   input FIFO of ``FIFO_DEPTH`` places, which takes up to four writes and one
+   read a cycle. Its last four places are the lane register, so the FIFO
+   itself has ``FIFO_DEPTH`` - 4 entries, and FIFO-bound words leave the
+   register only at an edge where all of them fit. Box results go into a box queue of four, which is issued
    ahead of the FIFO so that an answer does not wait behind queued hits.
 #. Each slice issues one message a cycle into its pipeline, and the pipeline
    does not stall. A ray done is issued only when the drain buffer (four
@@ -96,8 +100,8 @@ scan_out         out   8     chain outputs, tied low in RTL
 lane_valid       in    4     lane ``l`` holds a word for this slice, taken at this edge
 lane_box         in    4     the word on lane ``l`` is a box result (decoded in the top)
 lane_data        in    576   the four lane words, lane ``l`` in ``[144*l+143:144*l]``
-fifo_count       out   4     FIFO occupancy after the last edge
-box_count        out   3     box-queue occupancy after the last edge
+fifo_count       out   4     FIFO-bound words held after the last edge, lane register included
+box_count        out   3     boxes held after the last edge, lane register included
 prune_valid      out   1     box answer of the C stage
 prune_slot       out   8     slot of the answered box
 prune_tag        out   8     tag of the answered box
@@ -116,12 +120,17 @@ mbist_done       out   1     all three engines have finished, held while started
 mbist_fail       out   3     failing engine: [0] closest, [1] instance, [2] payload
 ================ ===== ===== ==========================================================
 
-- Every output is driven straight from a flop. ``scan_out`` is the
-  exception once chains are stitched, because each chain segment ends in a
-  lockup latch.
-- Lane words are written into the FIFO or the box queue at the edge that takes
-  them. The select of the queue write mux depends only on registered state, so
-  the path from the pin is the mux and the flop.
+- Every output is driven straight from a flop, with two exceptions.
+  ``scan_out`` leaves a lockup latch, buffered, once chains are stitched.
+  ``fifo_count`` and ``box_count`` add the queue counts to the words in the
+  lane register after the flops, and have their own budget (see Timing
+  budgets that need care).
+- Lane words are taken into the lane register at the edge that takes them,
+  so the path from the pin is the pin buffer and the flop. The queue write
+  mux is fed from the lane register and selected from registered state.
+  While FIFO-bound words wait in the register, a clock gate holds its data
+  flops. Its enable comes from registered state, so only the valid and box
+  flag flops carry a mux on the pin path.
 - The launch side-band is sent from a top register and applied at the next
   edge. No result for that slot can arrive in the same cycle, because the
   traversal unit sends none before the eighth edge after the launch is taken.
@@ -137,9 +146,10 @@ edge ``t`` and edge ``t+1``.
 ===== ===== ================================================================
 stage cycle work
 ===== ===== ================================================================
-I     t     pick the box-queue head, else the FIFO head, present the
-            closest-array read address (slot / 2), read (triangle hit) or
-            write (instance message) the instance array
+I     t     pick the oldest box (box queue, else lane register), else the
+            FIFO head, present the closest-array read address (slot / 2),
+            read (triangle hit) or write (instance message) the instance
+            array
 R     t+1   take the ray's half of the read word, flag a NaN and clamp the
             sign, match the replaces in W and W+1, register all of it
 C     t+2   use +inf while hit is clear, forward the replace in W, compare,
@@ -154,7 +164,7 @@ D     t+4   take the hit record from the payload read data, or the miss
 The queues hold the raw distance. Stage R flags a NaN on the raw word, for
 either sign, and only then clears a set sign bit to +0.0. The flag travels
 with the message, so 0xFFC00000 stays a NaN. Doing this after issue keeps the
-lane input path to the queue write mux alone.
+queue write path short.
 
 Forwarding depth
 ~~~~~~~~~~~~~~~~
@@ -228,30 +238,40 @@ Queues and ready
 ``trv_ready`` is one flop in the north strip. In the cycle before edge ``e``
 it is computed for edge ``e+1`` from:
 
-- each slice's ``fifo_count`` and ``box_count`` (the state after edge
-  ``e-1``)
+- each slice's ``fifo_count`` and ``box_count``, the words and boxes that it
+  holds after edge ``e-1`` in its queues and its lane register
 - the words that edge ``e`` takes, from ``trv_valid`` and the type and ray
   bits at the input ports
-- the box that each slice issues in this cycle (one whenever ``box_count`` is
-  not zero).
+- the box that each slice issues in this cycle (one whenever the box queue or
+  the lane register holds a box).
 
 This gives the occupancy after edge ``e``, except that the FIFO's issue is not
 subtracted, because whether the FIFO head leaves depends on the drain buffer
 inside the slice. Ready is high when each FIFO keeps at least four free
-entries and each box queue holds at most one box.
+places of ``FIFO_DEPTH`` (lane register included) and each box queue holds
+at most one box.
 
-- Four free FIFO entries are needed because all four lanes can carry words
+- Four free FIFO places are needed because all four lanes can carry words
   for one slice at one edge. The projected count leaves out the FIFO's issue,
   and the FIFO cannot overflow.
+- When ready is high for edge ``e+1``, the words held after edge ``e-1`` and
+  those taken at edge ``e`` number at most ``FIFO_DEPTH`` - 4, so the words in
+  the lane register fit into the FIFO's own entries at edge ``e+1``, as the
+  register takes new words. Words wait in the register only before an edge at
+  which ready is low, so no word is overwritten.
 - A box queue that holds at most one box after edge ``e`` issues it in the
   next cycle, so that box leaves at edge ``e+1``. That edge brings at most four
   boxes to one slice. A queue of four entries is therefore enough, and a box
   has at most three boxes ahead of it.
 - With one word to each slice every cycle, each slice takes one word and
-  issues one message a cycle, so after each edge it holds at most the word
-  just taken. The projected FIFO count is then at most two and the box count
-  at most one, and ready stays high for any depth of six or more. The block
-  then takes four results a cycle.
+  issues one message a cycle. A box leaves in the cycle after it is taken,
+  and any other word in the cycle after that, so after each edge a slice
+  holds at most the word just taken and the one before it. The projected FIFO
+  count is then at most three and the box count at most one, and ready stays
+  high for any depth of eight or more. A depth under eight would deadlock,
+  because four waiting words must fit into the FIFO's own entries at once,
+  and the RTL stops elaboration below it. The block then takes four results a
+  cycle.
 - A burst of four words a cycle to one slice is taken for three cycles at a
   depth of 12, and for two at depths of 8 to 11, before ready falls.
 
@@ -267,8 +287,9 @@ Prune latency
 ====== ===============================================================
 edge   box with no box ahead of it
 ====== ===============================================================
-0      taken into the box queue
-1      closest-array address sampled (end of I)
+0      taken into the slice's lane register
+1      closest-array address sampled (end of I), the box issued from the lane
+       register because the box queue is empty
 2      read data registered (end of R)
 3      answer in the slice's C-stage register (``prune_valid``)
 4      answer in the north-strip prune register
@@ -461,9 +482,9 @@ the array.
          |  west   +-------------------+----+-------------------+       |
          |  column |   u_slice0 (R0)   | ch |   u_slice1 (R0)   | east  |
          |         +-------------------+----+-------------------+ strip |
-         |  dest   |          channel, 10 um at most            |       |
+         |  dest   |  channel, 10 um at most: south-row pins    |       |
          |  banks, +-------------------+----+-------------------+ test  |
-         |  launch,|   u_slice2 (MX)   | ch |   u_slice3 (MX)   | pins  |
+         |  launch,|   u_slice2 (R0)   | ch |   u_slice3 (R0)   | pins  |
          |  AXI    +-------------------+----+-------------------+       |
          |         | south strip: record writer, rbw fan-out    |       |
          +---------+--------------------------------------------+-------+
@@ -472,11 +493,14 @@ the array.
 Partition
 ~~~~~~~~~
 
-All signal pins of a partition are on one edge. The north row faces the north
-strip with that edge, and the south row is mirrored about x so that the same
-edge faces the south strip. The partition is an even number of rows high, so
-mirrored copies keep their rails. There are 779 pins. On every other M5 track
-(0.096 um) they take 75 um of the north edge.
+All signal pins of a partition are on one edge, and all four partitions stand
+in R0, so that edge faces north. The north row reads its pins from the north
+strip and the south row from the row channel. A lane bit then crosses one
+partition row at most, and the records of the south row cross that row to the
+writer. The first floorplan mirrored the south row about x to face the south
+strip, which made every lane bit cross both rows (review P1). There are 783
+pins. On every other M5 track (0.096 um) they take 75.2 um of the north
+edge.
 
 The size follows from the planned cell count at 56% utilization. We take
 utilization as cell and macro area over core area, with flops counted at the
@@ -514,7 +538,8 @@ Top
 - North strip: lane pin buffers and their spread, the ready flop and the
   prune registers. A lane bit runs across the strip to the pins of
   ``u_slice0`` and ``u_slice1``, and from each drops on M7 over the north
-  row to the matching pin of ``u_slice2`` or ``u_slice3``.
+  row to the matching pin of ``u_slice2`` or ``u_slice3`` in the row
+  channel, which lies straight below it.
 - South strip: the record writer and the fan-out to the register-bank pins.
 - West column: launch and AXI logic, the four destination banks stacked with
   their pins facing east, the active array, warp counts, register file,
@@ -554,14 +579,17 @@ Wiring over the array
 ~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route M1 to M6, so top wires cross them only on M7, which runs
-vertically. Over each column of the array about 740 wires cross both rows:
+vertically. Over each column of the array:
 
-- 580 lane wires to the south-row slice (576 data, 4 valid)
-- 138 record wires between the north-row slice and the south strip
-- 25 prune answer and occupancy wires from the south-row slice.
+- 584 lane wires cross the north row to the south-row slice (576 data, 4
+  valid, 4 box flags)
+- 138 record wires of the north-row slice cross both rows to the south strip
+- 138 record wires of the south-row slice cross the south row
+- 25 prune answer and occupancy wires of the south-row slice cross the north
+  row.
 
-That is about 1,490 wires for the array against about 2,800 M7 tracks of
-0.064 um over the two columns, before the M7 power straps. The straps over the
+That is at most about 750 wires over one partition against about 1,400 M7
+tracks of 0.064 um, before the M7 power straps. The straps over the
 array must leave room for them, and global route checks the result.
 
 The north strip's height is set by the 576 lane bits and about 200 other
@@ -616,13 +644,18 @@ Flat timing checks the sum.
 ============================================= =================== ==================
 partition ports                               delay outside       left in the slice
 ============================================= =================== ==================
-``lane_valid``, ``lane_box``, ``lane_data``   700 ps              378 ps
+``lane_valid``, ``lane_box``, ``lane_data``   950 ps              128 ps
 inputs from top flops                         400 ps              678 ps
-outputs                                       800 ps              278 ps
+``fifo_count``, ``box_count``                 600 ps              478 ps
+other outputs                                 800 ps              278 ps
 ============================================= =================== ==================
 
 Each figure in the last column is 1,111 ps less the outside delay and the
-33 ps setup uncertainty.
+33 ps setup uncertainty. The held counts add the lane register's words after
+the flops, and in the top they feed only the compare in front of the ready
+flop. For hold, the lane inputs keep 50 ps of minimum delay outside the
+slice. The top's lane wires cross a strip and often a partition row, and the
+top's hold repair sees the requirement through the slice views.
 
 - Compare-replace loop. From the C registers, the +inf select, the 32-bit
   compares and the 2:1 select by the W decision fit in 1,078 ps less setup
@@ -633,10 +666,12 @@ Each figure in the last column is 1,111 ps less the outside delay and the
   the hit or miss select and the drain-buffer write. Both start after the derated
   240 ps from clock to read data.
 - Lane inputs. After the 500 ps input delay, 611 ps remain, or 578 ps less
-  uncertainty. The top takes 200 ps of this for the pin buffer and up to
-  about 300 um of M7 to a south-row slice. By the kit's M7 figures (12.5
-  Ω/um, 0.147 fF/um) the bare RC of 300 um is about 80 ps. The slice keeps
-  378 ps for its pin, the queue write mux and the flop.
+  uncertainty. The top takes 450 ps of this for the pin buffer, the decode of
+  each lane's valid and box flag, and up to about 300 um of M7 to a south-row
+  slice. By the kit's M7 figures (12.5 Ω/um, 0.147 fF/um) the bare RC of
+  300 um is about 80 ps. The slice keeps 128 ps for its pin buffer and the
+  lane register. The first split (200 ps in the top and 378 ps for the
+  slice's queue write mux) missed at both levels, as recorded in review P1.
 - Ready. ``trv_valid`` and the type and ray bits arrive at 500 ps and must
   reach the ready flop in the north strip within the same 578 ps, through the
   short logic described under Queues and ready.
@@ -662,8 +697,9 @@ Verification
 The self-checking testbench of ``hrm_top`` is written from *Interface of
 hrm_top*. A reference model follows that specification at the transaction
 level and predicts prune answers, record writes, warp completions and register
-values. It reproduces the slice issue order (box queue first, lanes in order
-within a cycle), because the conservative box answer depends on it. An
+values. It reproduces the slice issue order (the oldest box first, from the
+box queue or the lane register, then the FIFO, lanes in order within a
+cycle), because the conservative box answer depends on it. An
 assertion checks the latency of every box against edge 8, and handshake
 monitors check that no port takes a transfer while its logic is in reset.
 

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-SLICE_BUILD := build/hrm_slice
+SLICE_BUILD ?= build/hrm_slice
 SLICE_OUT := $(abspath $(SLICE_BUILD))
 SLICE_CONFIG := flow/hrm_slice/config.mk
 SLICE_SDC ?= constraints/hrm_slice_flow.sdc
@@ -48,24 +48,24 @@ slice-final: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds
 
 # SYNTHESIS
-$(SLICE_BUILD)/1_synth.odb: $(SLICE_RTL) $(SLICE_SDC) flow/common.mk $(SLICE_CONFIG)
+$(SLICE_BUILD)/1_synth.odb: $(call stamp,$(SLICE_RTL)) $(call stamp,$(SLICE_SDC)) $(call stamp,flow/common.mk) $(call stamp,$(SLICE_CONFIG))
 	TMPDIR=/tmp env time -f '1_synth: %e s, %M kB peak' \
 		$(SLICE_ORFS) synth DONT_USE_CELLS='$(SLICE_SYNTH_DONT_USE)'
 	cp $(SLICE_BUILD)/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
 	$(call SLICE_STAGE,flow/scripts/cell_report.tcl,1_cells) STAGE_DB=1_synth.odb
 
 # FLOORPLAN AND POWER GRID
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.odb flow/scripts/floorplan_slice.tcl $(SLICE_SETUP)
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.odb $(call stamp,flow/scripts/floorplan_slice.tcl) $(call stamp,$(SLICE_SETUP))
 	$(call SLICE_STAGE,flow/scripts/floorplan_slice.tcl,2_floorplan)
 
-$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb flow/scripts/pdn_slice.tcl $(SLICE_SETUP)
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb $(call stamp,flow/scripts/pdn_slice.tcl) $(call stamp,$(SLICE_SETUP))
 	$(call SLICE_STAGE,flow/scripts/pdn_slice.tcl,3_pdn)
 
 # SCAN AND PLACEMENT
-$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb flow/scripts/scan.tcl $(SLICE_SETUP)
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb $(call stamp,flow/scripts/scan.tcl) $(call stamp,$(SLICE_SETUP))
 	$(call SLICE_STAGE,flow/scripts/scan.tcl,4_scan)
 
-$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_scan.odb flow/scripts/place.tcl $(SLICE_SDC) $(SLICE_SETUP)
+$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_scan.odb $(call stamp,flow/scripts/place.tcl) $(call stamp,$(SLICE_SDC)) $(call stamp,$(SLICE_SETUP))
 	$(call SLICE_STAGE,flow/scripts/place.tcl,5_place)
 
 slice-report: $(SLICE_BUILD)/5_place.odb
@@ -76,32 +76,32 @@ slice-report: $(SLICE_BUILD)/5_place.odb
 # These stages load the slow and the fast corner together.
 SLICE_BACK_END := flow/scripts/setup_corners.tcl flow/common.mk $(SLICE_CONFIG) $(SLICE_SDC)
 
-$(SLICE_BUILD)/6_1_cts.odb: $(SLICE_BUILD)/5_place.odb flow/scripts/cts.tcl $(SLICE_BACK_END)
+$(SLICE_BUILD)/6_1_cts.odb: $(SLICE_BUILD)/5_place.odb $(call stamp,flow/scripts/cts.tcl) $(call stamp,$(SLICE_BACK_END))
 	$(call SLICE_STAGE,flow/scripts/cts.tcl,6_1_cts)
 	$(call SLICE_STAGE,flow/scripts/cell_report.tcl,6_1_cells) STAGE_DB=6_1_cts.odb
 
-$(SLICE_BUILD)/6_2_groute.odb: $(SLICE_BUILD)/6_1_cts.odb flow/scripts/groute.tcl $(SLICE_BACK_END)
+$(SLICE_BUILD)/6_2_groute.odb: $(SLICE_BUILD)/6_1_cts.odb $(call stamp,flow/scripts/groute.tcl) $(call stamp,$(SLICE_BACK_END))
 	$(call SLICE_STAGE,flow/scripts/groute.tcl,6_2_groute)
 	$(call SLICE_STAGE,flow/scripts/cell_report.tcl,6_2_cells) STAGE_DB=6_2_groute.odb
 
-$(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/6_2_groute.odb flow/scripts/route.tcl $(SLICE_BACK_END)
+$(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/6_2_groute.odb $(call stamp,flow/scripts/route.tcl) $(call stamp,$(SLICE_BACK_END))
 	$(call SLICE_STAGE,flow/scripts/route.tcl,6_3_route)
 
 # ECO ROUND
 # The last setup and hold misses of the routed database are repaired in place,
 # with an incremental route. With nothing to repair the stage says so and
 # writes the database unchanged.
-$(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb flow/scripts/eco_slice.tcl $(SLICE_BACK_END)
+$(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(call stamp,flow/scripts/eco_slice.tcl) $(call stamp,$(SLICE_BACK_END))
 	$(call SLICE_STAGE,flow/scripts/eco_slice.tcl,6_4_eco)
 
 # FILL, NETLIST AND GDS
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_4_eco.odb flow/scripts/final.tcl $(SLICE_BACK_END)
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_4_eco.odb $(call stamp,flow/scripts/final.tcl) $(call stamp,$(SLICE_BACK_END))
 	$(call SLICE_STAGE,flow/scripts/final.tcl,6_final)
 	$(call SLICE_STAGE,flow/scripts/cell_report.tcl,6_final_cells) STAGE_DB=6_final.odb
 
 # The platform's stream step merges the kit's cell layouts into the DEF as
 # instances, with its layer map. The fake SRAMs have no layout and stay empty.
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/scripts/wire_ends.py
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb $(call stamp,flow/scripts/wire_ends.py)
 	env time -f '6_gds: %e s, %M kB peak' $(SLICE_ORFS) do-gds
 	klayout -zz -r flow/scripts/wire_ends.py -rd gds=$@
 
@@ -118,7 +118,7 @@ slice-signoff: $(SLICE_BUILD)/6_final.gds
 # corners loaded the fast view takes the slow clock-to-output delays.
 slice-abstract: $(SLICE_BUILD)/views/hrm_slice.lef
 
-$(SLICE_BUILD)/views/hrm_slice.lef: $(SLICE_BUILD)/6_final.odb flow/scripts/views.tcl $(SLICE_SETUP) $(SLICE_SDC)
+$(SLICE_BUILD)/views/hrm_slice.lef: $(SLICE_BUILD)/6_final.odb $(call stamp,flow/scripts/views.tcl) $(call stamp,$(SLICE_SETUP)) $(call stamp,$(SLICE_SDC))
 	$(call SLICE_STAGE,flow/scripts/views.tcl,7_views_slow) FLOW_CORNER=slow
 	$(call SLICE_STAGE,flow/scripts/views.tcl,7_views_fast) FLOW_CORNER=fast
 	$(call SLICE_STAGE,flow/scripts/views.tcl,7_views_typical) FLOW_CORNER=typical

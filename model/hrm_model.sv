@@ -179,6 +179,7 @@ package hrm_model_pkg;
 
   class fifo_entry;
     int          position;
+    int          accept_edge;
     int          slot;
     bit          changes;        // tri, instance or done for an active slot
     bit          is_done;
@@ -590,6 +591,13 @@ package hrm_model_pkg;
       end
     endfunction
 
+    // A word taken at edge E moves from the lane register into the FIFO at edge E+1 or later, so its
+    // earliest issue cycle ends at E+2. A later move still leaves FIFO_DEPTH - 8 or more words ahead of
+    // it, so this rule holds for any depth of 9 or more.
+    function bit reached_fifo(fifo_entry entry);
+      return entry.accept_edge <= edge_index - 2;
+    endfunction
+
     function void issue_step();
       box_entry    box;
       answer_entry answer;
@@ -631,9 +639,9 @@ package hrm_model_pkg;
           if (answer.may_prune && answer.may_keep)
             boxes_loose++;
           answers[s].push_back(answer);
-          if (answer.edge_index - box.accept_edge > 8)
-            fail($sformatf("slice %0d box for ray %0d taken at edge %0d has %0d boxes ahead", s,
-                           box.ray, box.accept_edge, box.ahead));
+          if (answer.edge_index - box.accept_edge != 5 + box.ahead)
+            fail($sformatf("slice %0d box for ray %0d taken at edge %0d with %0d boxes ahead is answered at edge %0d", s,
+                           box.ray, box.accept_edge, box.ahead, answer.edge_index));
           if (seen_inactive) begin
             count_event item;
             item = new(edge_index, edge_index + COUNT_SLACK, seen_active);
@@ -641,7 +649,7 @@ package hrm_model_pkg;
           end
         end else begin
           // fastest path: the FIFO head is issued every free cycle
-          if (issued_high[s] < accepted[s]) begin
+          if (issued_high[s] < accepted[s] && reached_fifo(fifo[s][issued_high[s] - issued_low[s]])) begin
             entry = fifo[s][issued_high[s] - issued_low[s]];
             if (entry.counts_error) begin
               entry.error_event = new(edge_index, OPEN_END, 0);
@@ -654,7 +662,7 @@ package hrm_model_pkg;
           end
 
           // slowest path: a done may wait while four records are not written
-          if (issued_low[s] < accepted[s]) begin
+          if (issued_low[s] < accepted[s] && reached_fifo(fifo[s][0])) begin
             entry = fifo[s][0];
             stall = entry.is_done && (entry.records_before - records_finished[s] >= DRAIN_DEPTH);
             if (!stall) begin
@@ -694,15 +702,20 @@ package hrm_model_pkg;
         box.tag         = body[7:0];
         box.distance    = distance;
         box.accept_edge = edge_index;
-        box.ahead       = boxes[slice].size();
-        if (box.ahead >= BOX_DEPTH)
-          fail($sformatf("slice %0d took a box with %0d boxes queued", slice, box.ahead));
+        box.ahead       = 0;
+        foreach (boxes[slice][i])
+          if (boxes[slice][i].accept_edge == edge_index)
+            box.ahead++;
+        if (boxes[slice].size() > box.ahead)
+          fail($sformatf("slice %0d took a box for ray %0d while %0d older boxes wait", slice, ray,
+                         boxes[slice].size() - box.ahead));
         boxes[slice].push_back(box);
         return;
       end
 
       entry                = new();
       entry.position       = accepted[slice];
+      entry.accept_edge    = edge_index;
       entry.slot           = slot;
       entry.records_before = records_made[slice];
       entry.is_done        = (kind == MSG_DONE);

@@ -43,37 +43,117 @@ module hrm_slice
 );
 
   localparam int FIFO_W = 3 + SLOT_W + 32 + BODY_W;   // {type, slot, dist, body}
+
+  // Four waiting words must fit into the FIFO's own entries at once
+  if (FIFO_DEPTH < 2 * LANES) begin : g_depth_check
+    $error("FIFO_DEPTH must be at least %0d", 2 * LANES);
+  end
   localparam int BOX_W  = SLOT_W + 32 + TAG_W;        // {slot, dist, tag}
 
   // Chains are stitched after synthesis
   assign scan_out = '0;
 
-  // LANE SORT
-  // Every type but a box goes to the FIFO, unknown ones included, because
-  // they are dropped only when issued.
-  logic [LANES-1:0]        box_push;
-  logic [LANES-1:0]        fifo_push;
-  logic [LANES*BOX_W-1:0]  box_words;
-  logic [LANES*FIFO_W-1:0] fifo_words;
+  // LANE REGISTER
+  // Every lane input goes straight to a flop, because the top's lane wires
+  // cross a partition row and leave no time for the queue selects. The
+  // register also holds the last four places of the input FIFO. Its
+  // FIFO-bound words move on only at an edge where all of them fit, and the
+  // ready rule keeps new words away while they wait.
+  logic [LANES-1:0]        landed_valid;
+  logic [LANES-1:0]        landed_box;
+  logic [LANES*FIFO_W-1:0] landed_words;
+  logic [LANES*FIFO_W-1:0] lane_words;
+  logic                    fifo_hold;           // landed FIFO words wait in the register
+  logic [2:0]              box_queue_count;
+  logic [3:0]              fifo_queue_count;
+  logic                    lane_clk;
 
+  // Ray bits [1:0] select the slice and the rest the slot
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [WORD_W-1:0] word;
 
     assign word = lane_data[WORD_W*l +: WORD_W];
 
-    // The top decodes box words, which keeps the type bits off the queue selects
-    assign box_push[l]  = lane_box[l];
-    assign fifo_push[l] = lane_valid[l] && !lane_box[l];
-
-    // Ray bits [1:0] select the slice and the rest the slot
-    assign box_words[BOX_W*l +: BOX_W]    = {word[RAY_LSB+2 +: SLOT_W], word[DIST_LSB +: 32], word[BODY_LSB +: TAG_W]};
-    assign fifo_words[FIFO_W*l +: FIFO_W] = {word[TYPE_LSB +: 3], word[RAY_LSB+2 +: SLOT_W],
+    assign lane_words[FIFO_W*l +: FIFO_W] = {word[TYPE_LSB +: 3], word[RAY_LSB+2 +: SLOT_W],
                                              word[DIST_LSB +: 32], word[BODY_LSB +: BODY_W]};
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed_valid <= '0;
+      landed_box   <= '0;
+    end else if (fifo_hold) begin
+      landed_valid <= landed_valid & ~landed_box;
+      landed_box   <= '0;
+    end else begin
+      landed_valid <= lane_valid;
+      landed_box   <= lane_box;
+    end
+  end
+
+  hrm_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (!fifo_hold),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    landed_words <= lane_words;
+  end
+
+  // LANE SORT
+  // Every type but a box goes to the FIFO, unknown ones included, because
+  // they are dropped only when issued. The top decodes box words, which keeps
+  // the type bits off the queue selects.
+  logic [LANES-1:0]        box_first;           // lowest landed box
+  logic                    box_bypass;
+  logic [LANES-1:0]        box_push;
+  logic [LANES-1:0]        fifo_push;
+  logic [LANES*BOX_W-1:0]  box_words;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_sort
+    logic [FIFO_W-1:0] word;
+
+    assign word = landed_words[FIFO_W*l +: FIFO_W];
+
+    // Box words keep the slot, the distance and the tag
+    assign box_words[BOX_W*l +: BOX_W] = {word[BODY_W +: SLOT_W + 32], word[TAG_W-1:0]};
+  end
+
+  assign box_first[0] = landed_box[0];
+  assign box_first[1] = landed_box[1] && !landed_box[0];
+  assign box_first[2] = landed_box[2] && !landed_box[1] && !landed_box[0];
+  assign box_first[3] = landed_box[3] && !landed_box[2] && !landed_box[1] && !landed_box[0];
+
+  // With the box queue empty, the oldest landed box is issued from the lane
+  // register and the rest are queued, which keeps the answer latency of a
+  // box the same as without the register.
+  assign box_bypass = (box_queue_count == '0);
+  assign box_push   = box_bypass ? landed_box & ~box_first : landed_box;
+  assign fifo_push  = fifo_hold ? '0 : landed_valid & ~landed_box;
+
+  // HELD COUNTS
+  // The top's ready rule counts every word that the slice holds, in its
+  // queues and in the lane register.
+  logic [LANES-1:0] landed_fifo;
+  logic [2:0]       landed_fifo_count;
+  logic [2:0]       landed_box_count;
+
+  assign landed_fifo       = landed_valid & ~landed_box;
+  assign landed_fifo_count = 3'(landed_fifo[0]) + 3'(landed_fifo[1]) + 3'(landed_fifo[2]) + 3'(landed_fifo[3]);
+  assign landed_box_count  = 3'(landed_box[0]) + 3'(landed_box[1]) + 3'(landed_box[2]) + 3'(landed_box[3]);
+  assign fifo_hold         = 5'(fifo_queue_count) + 5'(landed_fifo_count) > 5'(FIFO_DEPTH - LANES);
+  assign fifo_count        = fifo_queue_count + 4'(landed_fifo_count);
+  assign box_count         = box_queue_count + landed_box_count;
+
   // QUEUES
-  logic              box_pop;
+  logic              box_queue_pop;
   logic [BOX_W-1:0]  box_head;
+  logic [BOX_W-1:0]  box_landed;
+  logic [BOX_W-1:0]  box_next;
+  logic              box_valid;
+  logic              box_pop;
   logic              fifo_pop;
   logic [FIFO_W-1:0] fifo_head;
 
@@ -87,13 +167,13 @@ module hrm_slice
     .scan_en   (scan_en),
     .push      (box_push),
     .push_data (box_words),
-    .pop       (box_pop),
+    .pop       (box_queue_pop),
     .head      (box_head),
-    .count     (box_count)
+    .count     (box_queue_count)
   );
 
   hrm_slice_lane_queue #(
-    .DEPTH   (FIFO_DEPTH),
+    .DEPTH   (FIFO_DEPTH - LANES),
     .WIDTH   (FIFO_W),
     .COUNT_W (4)
   ) u_input_fifo (
@@ -101,11 +181,23 @@ module hrm_slice
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (fifo_push),
-    .push_data (fifo_words),
+    .push_data (landed_words),
     .pop       (fifo_pop),
     .head      (fifo_head),
-    .count     (fifo_count)
+    .count     (fifo_queue_count)
   );
+
+  // NEXT BOX
+  always_comb begin
+    box_landed = '0;
+    for (int l = 0; l < LANES; l++) begin
+      box_landed = box_landed | ({BOX_W{box_first[l]}} & box_words[BOX_W*l +: BOX_W]);
+    end
+  end
+
+  assign box_next      = box_bypass ? box_landed : box_head;
+  assign box_valid     = !box_bypass || (landed_box != '0);
+  assign box_queue_pop = box_pop && !box_bypass;
 
   // ISSUE
   logic [SLOT_W-1:0] issue_slot;
@@ -128,12 +220,12 @@ module hrm_slice
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .box_count       (box_count),
-    .box_slot        (box_head[32+TAG_W +: SLOT_W]),
-    .box_dist        (box_head[TAG_W +: 32]),
-    .box_tag         (box_head[TAG_W-1:0]),
+    .box_valid       (box_valid),
+    .box_slot        (box_next[32+TAG_W +: SLOT_W]),
+    .box_dist        (box_next[TAG_W +: 32]),
+    .box_tag         (box_next[TAG_W-1:0]),
     .box_pop         (box_pop),
-    .fifo_count      (fifo_count),
+    .fifo_count      (fifo_queue_count),
     .fifo_type       (fifo_head[FIFO_W-1 -: 3]),
     .fifo_slot       (fifo_head[32+BODY_W +: SLOT_W]),
     .fifo_dist       (fifo_head[BODY_W +: 32]),

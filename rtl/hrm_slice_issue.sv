@@ -6,8 +6,8 @@ module hrm_slice_issue
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // Box queue head
-  input  logic [2:0]        box_count,
+  // Oldest box, queued or landed
+  input  logic              box_valid,
   input  logic [SLOT_W-1:0] box_slot,
   input  logic [31:0]       box_dist,
   input  logic [TAG_W-1:0]  box_tag,
@@ -62,7 +62,7 @@ module hrm_slice_issue
   assign record_credit = (reserved + 3'(compare_done) + 3'(issued_done) < 3'(DRAIN_DEPTH));
   assign head_done     = (fifo_type == MSG_DONE);
 
-  assign box_pop  = (box_count != '0);
+  assign box_pop  = box_valid;
   assign fifo_pop = !box_pop && (fifo_count != '0) && (!head_done || record_credit);
 
   assign take_tri      = fifo_pop && (fifo_type == MSG_TRI);

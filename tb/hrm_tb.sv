@@ -906,6 +906,22 @@ module hrm_tb;
     send_one(make_word(MSG_TRI, ray, 32'h3F59_999A, hit_body(random.word(), random.word(), 35)));
     send_one(make_word(MSG_BOX, ray, 32'h3F40_0000, tag_body(8)));
     send_one(make_word(MSG_BOX, ray, 32'h3F40_0001, tag_body(9)));
+
+    // A box taken at the edge after a closer hit is issued ahead of it and must not see it.
+    // The other boxes are issued one, two and three cycles behind a closer hit and must see it.
+    while (model.issued_low[ray % SLICES] != model.accepted[ray % SLICES])
+      cycle();
+    send_one(make_word(MSG_TRI, ray, 32'h3F30_0000, hit_body(random.word(), random.word(), 36)));
+    send_one(make_word(MSG_BOX, ray, 32'h3F38_0000, tag_body(10)));
+    send_one(make_word(MSG_TRI, ray, 32'h3F20_0000, hit_body(random.word(), random.word(), 37)));
+    cycle();
+    send_one(make_word(MSG_BOX, ray, 32'h3F28_0000, tag_body(11)));
+    send_one(make_word(MSG_TRI, ray, 32'h3F10_0000, hit_body(random.word(), random.word(), 38)));
+    run_cycles(2);
+    send_one(make_word(MSG_BOX, ray, 32'h3F18_0000, tag_body(12)));
+    send_one(make_word(MSG_TRI, ray, 32'h3F00_0000, hit_body(random.word(), random.word(), 39)));
+    run_cycles(3);
+    send_one(make_word(MSG_BOX, ray, 32'h3F08_0000, tag_body(13)));
     send_one(make_word(MSG_DONE, ray, random.word(), {random.word(), random.word(), random.word()}));
   endtask
 

@@ -63,22 +63,59 @@ while {[llength $pending] > 0} {
   }
 }
 
+# Each SRAM gets a buffer of its own next to the leaf driver. Hung on the
+# leaf directly, its pin and wire slowed the edge at the other sinks of that
+# leaf past the 60 ps clock slew limit.
+set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set sram_index 0
 foreach iterm $sram_clocks {
   lassign [center [$iterm getBBox]] x y
   set best ""
+  set best_location {}
   set best_distance inf
   foreach leaf $leaves {
     lassign $leaf net location
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$distance < $best_distance} {
       set best $net
+      set best_location $location
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
+  $buffer setLocation {*}$best_location
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  incr sram_index
+  puts [format "clock: %s/%s on %s through %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
+
+# SCAN OUTPUTS
+# A lockup latch ends each chain, and every port that switches needs a buffer.
+set scan_index 0
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_out*" [$bterm getName]]} {
+    continue
+  }
+  set latch_net [$bterm getNet]
+  set driver [$latch_net getFirstOutput]
+  set buffer [odb::dbInst_create $block $sram_buffer_master scan_out_buffer_$scan_index]
+  $buffer setLocation {*}[center [[$driver getInst] getBBox]]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block scan_out_port_$scan_index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $latch_net
+  [$buffer findITerm Y] connect $port_net
+  incr scan_index
+}
+global_connect
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, so the SDC
