@@ -9,6 +9,8 @@ all: top-place
 include flow/stamps.mk
 include flow/hrm_slice.mk
 include flow/hrm_top.mk
+include flow/checks_timing.mk
+include flow/checks_sim.mk
 
 # RTL LINT
 lint:

@@ -4,7 +4,9 @@ Design review
 This table lists the faults found by reading the plan against the
 requirements, with the fix that the design now carries for each. R1 to R11
 were found in a first reading and S1 to S3 in a second, and P1 and P2 come
-from the first placement of the top. A covering run marked planned has not
+from the first placement of the top. L1 to L5 come from the review of the
+lane register that fixes P1, and F1 to F5 from the review of the input FIFO
+built into that register and of a floorplan with the south row in R0. A covering run marked planned has not
 been run yet. Bench runs name the run record in which they passed
 (``bench-2``, commit 9e18296).
 
@@ -152,17 +154,24 @@ been run yet. Bench runs name the run record in which they passed
      - ``+test=launch``, bench-2
    * - P1
      - high
-     - The south-row partitions are mirrored, so their pins face the south
-       strip and every lane bit crosses both partition rows to reach them.
+     - The south-row partitions were mirrored, so their pins faced the south
+       strip and every lane bit crossed both partition rows to reach them.
        Placed at SS, the path from ``trv_data[3]`` to ``u_slice2/lane_box[0]``
-       misses by 153 ps (run top-p1), with the slice's own queue path already
-       taking 380 ps of the cycle.
-     - Open. Two fixes are proposed and need the same review before they are
-       made: face both rows' pin edges to the middle channel (north row
-       mirrored, south row not), so that lanes, records and prune answers
-       each cross one row; or let FIFO-bound lane words land in a slice
-       register before the FIFO write, keeping the box queue direct.
-     - placed timing of the lane paths, planned
+       missed by 153 ps (run top-p1), with the slice's own queue path already
+       taking 380 ps of the cycle. After moving to a lane register, global
+       route still took the lanes to the south row down the east strip and
+       along the south strip on M2, and repair left -122.6 ps (run top-g3).
+     - Every lane input of a slice ends at a flop of its lane register, and
+       the budget moves to 950 ps outside and 128 ps inside. A box is issued
+       from the lane register when the box queue is empty, so the prune
+       latency is unchanged. The south row stays mirrored, and each south-row
+       pin that a net reaches across the row channel gets its own repeater
+       straight above it, so the lane wire runs on M7 without a turn. The
+       south row in R0 was tried (top-p4 to top-p6) and dropped, because its
+       pins in the row channel and the records crossing it overflowed global
+       route 11,472 to 35,247 times.
+     - partition placed at +0.1 ps (slice-p7); top placement and global
+       route top-p7, top-g7
    * - P2
      - medium
      - Every port-gating AND of the top takes the synchronized core reset,
@@ -172,3 +181,80 @@ been run yet. Bench runs name the run record in which they passed
        second last stage of the synchronizer is not a fix, since the first
        stage must feed one flop only.
      - placed timing of the output paths, planned
+   * - L1
+     - high
+     - Sized at 56%, a lane register of about 560 flops beside a FIFO of 13
+       entries grew the partition to 95.904 x 102.6 um (run slice-p5), and
+       the die with it.
+     - The lane register serves as the last four of the ``FIFO_DEPTH``
+       places, so the FIFO keeps 9 entries. The partition came to 17,136
+       cells and 91.584 x 98.28 um, smaller than before the change.
+     - slice-p7
+   * - L2
+     - medium
+     - Three places in the plan still described the queue write at the
+       accepting edge and the issue of the box-queue head only.
+     - Plan text corrected (partition interface, stage I, verification).
+     - this table's commit
+   * - L3
+     - low
+     - The interface defined ``k`` in the prune latency as the boxes ahead in
+       the box queue. Four boxes taken at one edge sit in the lane register,
+       so that reading gave edge 5 for the last of them, which is answered at
+       edge 8.
+     - ``k`` is the number of boxes that the same edge took for the same
+       slice on lower lanes. The bench checks every answer at exactly edge
+       ``5 + k``.
+     - all bench runs, bench-3
+   * - L4
+     - low
+     - Under the ready rule the box queue never holds more than three boxes,
+       so its full state is never reached.
+     - No change. The plan names a box queue of four, and the queue is used
+       in rotation, so every entry is written and read. The unreachable full
+       state costs no uncovered line or branch (coverage 100%, bench-3).
+     - bench-3 coverage
+   * - L5
+     - low
+     - A box taken one edge after a closer hit on the same ray is now issued
+       ahead of the hit and answered 0 where the old design forwarded the hit
+       and answered 1.
+     - No change. The interface allows the answer, and the case needs a box
+       within one cycle of a hit on the same ray. The bench sends it and
+       checks the 0, and that boxes 1 to 3 cycles behind a hit answer 1.
+     - ``+test=repeat``, ``+test=shift``, bench-3
+   * - F1
+     - high
+     - Counts that include the words taken at the last edge cannot come
+       straight from a flop without a popcount and an add on the lane pin
+       path, which the 128 ps budget does not hold.
+     - The slice adds the queue counts and the lane register's words after
+       the flops, and the two count outputs get 600 ps outside (478 ps in the
+       slice). Placed at SS they have +2.8 ps; in the top they feed only the
+       ready compare.
+     - slice-p7, top-p4
+   * - F2
+     - medium
+     - The plan did not say how the lane register holds waiting words. A hold
+       mux on the 576 data flops would break the 128 ps pin budget.
+     - A clock gate with an enable from registered state holds the data
+       flops. Only the valid and box flag flops carry a mux.
+     - slice-p7 (lane inputs +0.1 ps)
+   * - F3
+     - low
+     - "Four free entries" read against the 9-entry FIFO gives a different
+       ready threshold than four free places of ``FIFO_DEPTH``.
+     - Both documents say places, lane register included.
+     - ``+test=workload`` ready assertion, bench-3
+   * - F4
+     - low
+     - At a depth of 7 the FIFO has 3 entries, so four waiting words never
+       fit and ready stays low for good.
+     - The plan gives eight as the least depth, and the RTL stops elaboration
+       below it.
+     - elaboration check in ``hrm_slice``
+   * - F5
+     - low
+     - The plan counted 779 partition pins, before the four box flags.
+     - Corrected to 783 pins over 75.2 um.
+     - this table's commit

@@ -482,9 +482,9 @@ the array.
          |  west   +-------------------+----+-------------------+       |
          |  column |   u_slice0 (R0)   | ch |   u_slice1 (R0)   | east  |
          |         +-------------------+----+-------------------+ strip |
-         |  dest   |  channel, 10 um at most: south-row pins    |       |
+         |  dest   |  channel, 10 um at most: repeaters         |       |
          |  banks, +-------------------+----+-------------------+ test  |
-         |  launch,|   u_slice2 (R0)   | ch |   u_slice3 (R0)   | pins  |
+         |  launch,|   u_slice2 (MX)   | ch |   u_slice3 (MX)   | pins  |
          |  AXI    +-------------------+----+-------------------+       |
          |         | south strip: record writer, rbw fan-out    |       |
          +---------+--------------------------------------------+-------+
@@ -493,13 +493,14 @@ the array.
 Partition
 ~~~~~~~~~
 
-All signal pins of a partition are on one edge, and all four partitions stand
-in R0, so that edge faces north. The north row reads its pins from the north
-strip and the south row from the row channel. A lane bit then crosses one
-partition row at most, and the records of the south row cross that row to the
-writer. The first floorplan mirrored the south row about x to face the south
-strip, which made every lane bit cross both rows (review P1). There are 783
-pins. On every other M5 track (0.096 um) they take 75.2 um of the north
+All signal pins of a partition are on one edge. The north row faces the north
+strip with that edge, and the south row is mirrored about x so that the same
+edge faces the south strip. Each pin of a south-row partition then lies
+straight below the same pin of the north-row partition above it, so a lane
+bit drops on M7 over both rows without a turn. The partition is an even
+number of rows high, so mirrored copies keep their rails. A floorplan with the
+south row in R0, facing the row channel, was tried and dropped (review P1).
+There are 783 pins. On every other M5 track (0.096 um) they take 75.2 um of the north
 edge.
 
 The size follows from the planned cell count at 56% utilization. We take
@@ -537,9 +538,11 @@ Top
 
 - North strip: lane pin buffers and their spread, the ready flop and the
   prune registers. A lane bit runs across the strip to the pins of
-  ``u_slice0`` and ``u_slice1``, and from each drops on M7 over the north
-  row to the matching pin of ``u_slice2`` or ``u_slice3`` in the row
-  channel, which lies straight below it.
+  ``u_slice0`` and ``u_slice1``, and from each drops on M7 over both rows to
+  the matching pin of ``u_slice2`` or ``u_slice3``, with one repeater in the
+  row channel straight above that pin.
+- Row channel: only repeaters, one for each partition pin that a net reaches
+  across the channel.
 - South strip: the record writer and the fan-out to the register-bank pins.
 - West column: launch and AXI logic, the four destination banks stacked with
   their pins facing east, the active array, warp counts, register file,
@@ -579,17 +582,14 @@ Wiring over the array
 ~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route M1 to M6, so top wires cross them only on M7, which runs
-vertically. Over each column of the array:
+vertically. Over each column of the array about 750 wires cross both rows:
 
-- 584 lane wires cross the north row to the south-row slice (576 data, 4
-  valid, 4 box flags)
-- 138 record wires of the north-row slice cross both rows to the south strip
-- 138 record wires of the south-row slice cross the south row
-- 25 prune answer and occupancy wires of the south-row slice cross the north
-  row.
+- 584 lane wires to the south-row slice (576 data, 4 valid, 4 box flags)
+- 138 record wires between the north-row slice and the south strip
+- 25 prune answer and occupancy wires from the south-row slice.
 
-That is at most about 750 wires over one partition against about 1,400 M7
-tracks of 0.064 um, before the M7 power straps. The straps over the
+That is about 1,500 wires for the array against about 2,800 M7 tracks of
+0.064 um over the two columns, before the M7 power straps. The straps over the
 array must leave room for them, and global route checks the result.
 
 The north strip's height is set by the 576 lane bits and about 200 other

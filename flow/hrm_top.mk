@@ -1,10 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-TOP_BUILD := build/hrm_top
+TOP_BUILD ?= build/hrm_top
 TOP_OUT := $(abspath $(TOP_BUILD))
 TOP_CONFIG := flow/hrm_top/config.mk
 TOP_SDC ?= constraints/hrm_top_flow.sdc
 SLICE_VIEWS ?= build/hrm_slice/views
+SLICE_GDS ?= $(patsubst %/views,%,$(SLICE_VIEWS))/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the
 # command line. DFFHQx4 is barred because it has no scan twin.
@@ -14,35 +15,47 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	SDC_FILE=$(TOP_SDC) \
 	SLICE_VIEWS=$(SLICE_VIEWS) \
+	SLICE_GDS=$(SLICE_GDS) \
 	RESULTS_DIR=$(TOP_OUT) \
 	LOG_DIR=$(TOP_OUT)/logs \
 	REPORTS_DIR=$(TOP_OUT)/reports \
 	OBJECTS_DIR=$(TOP_OUT)/objects \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_STAGE = $(TOP_ORFS) NUM_CORES=$(3) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+TOP_STAGE = env time -f '$(2): %e s, %M kB peak' \
+	$(TOP_ORFS) NUM_CORES=$(3) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 TOP_RTL := rtl/hrm_pkg.sv $(wildcard rtl/hrm_top*.sv) rtl/hrm_ram_256x32.sv rtl/hrm_mbist_march.sv \
 	rtl/hrm_clock_gate.sv rtl/hrm_clock_mux.sv rtl/hrm_reset_sync.sv
 TOP_VIEWS := $(SLICE_VIEWS)/hrm_slice.lef $(SLICE_VIEWS)/hrm_slice_slow.lib $(SLICE_VIEWS)/hrm_slice_fast.lib
 TOP_SETUP := flow/scripts/setup.tcl flow/common.mk $(TOP_CONFIG) $(TOP_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-groute top-image top-early check-floorplan clean-top
+.PHONY: top-synth top-floorplan top-place top-groute top-image top-early check-floorplan clean-top \
+	top-cts top-groute-repair top-route top-eco top-final top-gds top-views top-route-image top-signoff \
+	top-power-sources
 
 top-synth: $(TOP_BUILD)/1_synth.odb
 top-floorplan: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/5_place.odb
 top-groute: $(TOP_BUILD)/6_groute.odb
+top-cts: $(TOP_BUILD)/6_1_cts.odb
+top-groute-repair: $(TOP_BUILD)/6_2_groute.odb
+top-route: $(TOP_BUILD)/6_3_route.odb
+top-eco: $(TOP_BUILD)/6_4_eco.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-views: $(TOP_BUILD)/views/hrm_top.lef
 
 # The slice views come from the partition flow.
 $(SLICE_VIEWS)/hrm_slice_slow.lib $(SLICE_VIEWS)/hrm_slice_fast.lib: $(SLICE_VIEWS)/hrm_slice.lef
 
 # SYNTHESIS
 # The platform flow tracks its sources but not our settings, so its results
-# are cleared first.
+# are cleared first. Synthesis maps without SLVT, as the partition does, so
+# that SLVT cells come only from timing repair.
 $(TOP_BUILD)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_SETUP)
 	$(TOP_ORFS) clean_synth
-	TMPDIR=/tmp $(TOP_ORFS) NUM_CORES=4 synth
+	TMPDIR=/tmp $(TOP_ORFS) NUM_CORES=4 synth DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL'
 	cp $(TOP_BUILD)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 
 # FLOORPLAN AND POWER GRID
@@ -70,6 +83,58 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_chains.odb flow/scripts/place_top.tcl $
 # GLOBAL ROUTE, FOR CONGESTION ONLY
 $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_place.odb flow/scripts/groute_top.tcl $(TOP_SETUP)
 	$(call TOP_STAGE,flow/scripts/groute_top.tcl,6_groute,8)
+
+# CLOCK TREE AND ROUTING
+# These stages load the slow and the fast corner together.
+TOP_BACK_END := flow/scripts/setup_corners.tcl flow/common.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS)
+
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb flow/scripts/cts_top.tcl $(TOP_BACK_END)
+	$(call TOP_STAGE,flow/scripts/cts_top.tcl,6_1_cts,6)
+	$(call TOP_STAGE,flow/scripts/cell_report.tcl,6_1_cells,4) STAGE_DB=6_1_cts.odb
+
+$(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_1_cts.odb flow/scripts/groute_repair_top.tcl $(TOP_BACK_END)
+	$(call TOP_STAGE,flow/scripts/groute_repair_top.tcl,6_2_groute,6)
+	$(call TOP_STAGE,flow/scripts/cell_report.tcl,6_2_cells,4) STAGE_DB=6_2_groute.odb
+
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route.tcl $(TOP_BACK_END)
+	$(call TOP_STAGE,flow/scripts/route.tcl,6_3_route,6)
+
+# ECO ROUND
+# As in the partition, the last setup and hold misses of the routed database
+# are repaired in place. With nothing to repair the database is written
+# unchanged.
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl $(TOP_BACK_END)
+	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,6)
+
+# FILL, NETLIST AND GDS
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb flow/scripts/final.tcl $(TOP_BACK_END)
+	$(call TOP_STAGE,flow/scripts/final.tcl,6_final,6)
+	$(call TOP_STAGE,flow/scripts/cell_report.tcl,6_final_cells,4) STAGE_DB=6_final.odb
+
+# The kit's cell layouts and the partition GDS are merged with the DEF. The
+# fake SRAMs have no layout and stay empty.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(SLICE_GDS) flow/scripts/wire_ends.py
+	env time -f '6_gds: %e s, %M kB peak' $(TOP_ORFS) do-gds
+	klayout -zz -r flow/scripts/wire_ends.py -rd gds=$@
+
+top-route-image: $(TOP_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(call TOP_STAGE,flow/scripts/image.tcl,6_image,4) STAGE_DB=6_final.odb OR_ARGS=-gui
+
+# The IR sources follow the die outline, so the sign-off configuration reads
+# a committed copy, which this target renews after a floorplan change.
+top-power-sources: $(TOP_BUILD)/3_pdn.odb
+	( echo "# Generated by make top-power-sources from the bump points that flow/scripts/pdn_top.tcl writes."; \
+	  echo "[power]"; cat $(TOP_BUILD)/power_sources.toml ) > signoff/hrm_top.power.toml
+
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/hrm_top.toml --out $(TOP_BUILD)/signoff -j 8
+
+# HAND-OFF VIEWS
+# One session a corner, as for the partition.
+$(TOP_BUILD)/views/hrm_top.lef: $(TOP_BUILD)/6_final.odb flow/scripts/views.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(call TOP_STAGE,flow/scripts/views.tcl,7_views_slow,4) FLOW_CORNER=slow
+	$(call TOP_STAGE,flow/scripts/views.tcl,7_views_fast,4) FLOW_CORNER=fast
+	$(call TOP_STAGE,flow/scripts/views.tcl,7_views_typical,4) FLOW_CORNER=typical
 
 top-image: $(TOP_BUILD)/5_place.odb
 	QT_QPA_PLATFORM=offscreen $(call TOP_STAGE,flow/scripts/image_top.tcl,5_image,4)

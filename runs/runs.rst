@@ -16,10 +16,14 @@ slice-p1    FIFO 12, type decode in slice    placement -114.9   -173.2   -      
 slice-p2    FIFO 12, type decode in slice    placement -92.2    -125.7   -      -        -     -          input buffers, pins interleaved by bit
 slice-p3    FIFO 12, type decode in slice    placement -56.8    -62.6    -      -        -     3,034 um2  second repair round; SLVT 27.7% of cells
 slice-p4    FIFO 13, ``lane_box``, 0a6443a   placement -54.9    -60.0    -      -        -     3,188 um2  SLVT 11.7%; 19,406 cells placed
+slice-p5    lane register, FIFO of 13        placement +3.6     0        -      -        -     3,362 um2  SLVT 0.0%; 19,774 cells; 95.904 x 102.6 um
+slice-p6    register as last 4 FIFO places   placement -25.1    -0.08    -      -        -     2,901 um2  count outputs miss; 17,226 cells
+slice-p7    count outputs 600 ps, 611d05e    placement +0.1     0        -      -        -     2,893 um2  SLVT 0.1%; 17,136 cells; 91.584 x 98.28 um
 =========== ================================ ========= ======== ======== ====== ======== ===== ========== ========================================
 
-Records: ``slice_fifo_depth.rst`` (the depth from the first count) and
-``slice_lane_path.rst`` (the lane input path).
+Records: ``slice_fifo_depth.rst`` (the depth from the first count),
+``slice_lane_path.rst`` (the lane input path) and ``lane_register.rst``
+(runs slice-p5 to slice-p7).
 
 Bench and mutants
 -----------------
@@ -29,6 +33,7 @@ run         commit   bench (11 runs)                    mutants, all     mutants
 =========== ======== ================================== ================ =================== ============
 bench-1     c31a297  pass, 4,000 results per kilocycle  25 of 30 (fail)  17 of 20            pass
 bench-2     9e18296  pass, 4,000 results per kilocycle  29 of 30         19 of 20            100% lines and branches
+bench-3     611d05e  pass, 4,000 results per kilocycle  29 of 30         19 of 20            100% (551 lines, 204 branches)
 =========== ======== ================================== ================ =================== ============
 
 Record: ``bench_mutants.rst``.
@@ -57,6 +62,19 @@ top-p1      d7aac9a  placement     -159.1   -3.3     -       -        -      rou
 top-g1      d7aac9a  global route  -274.0   -134.2   -       50,404   -      overflow mostly on M3 (28,049)
 top-p2      73a8d0e  placement     -167.3   -2.24    -       -        -      final top flow: channel repeaters by script, lane logic kept in the north strip; SLVT 31.5%
 top-g2      73a8d0e  global route  -206     -172.8   -       1,050    -      M8 opened with zero capacity; TNS is mostly ``scan_en`` timed as data
+top-p3      -        placement     -2.1     -0.03    -       -        -      lane register in the partitions (first version); lanes -1.6 ps; SLVT 27.9%
+top-g3      -        global route  -158.9   -127.6   -       1,280    -      lanes to ``u_slice2`` -108.3 ps, routed on M2 along the south strip
+top-g3r     -        GR repair     -122.6   -45.5    -       -        -      repair on global-route parasitics, on a copy of top-g3
+top-p4      611d05e  placement     -99.1    -0.98    -       -        -      south row in R0, SLVT-free synthesis; writer split between the rows
+top-g4      611d05e  global route  -235.7   -28.7    -       11,472   -      overflow over the north row and in the row channel
+top-p5      -        placement     -17.2    -0.07    -       -        -      writer cells moved into the south strip after placement
+top-g5      -        global route  -208.1   -146.1   -       35,247   -      writer crowded at the ends of the south strip
+top-p6      -        placement     -0.95    -0.002   -       -        -      writer held in the south strip by a region; SLVT 0.4%
+top-g6      -        global route  -224.7   -199.9   -       19,732   -      south row in R0 dropped after this run
+top-p8      -        placement     -4.3     -0.01    -       -        -      south row MX, a channel repeater for each far partition pin
+top-g8      -        global route  -202.9   -30.2    -       3,656    -      overflow in the north strip and the column channel at its mouth
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
-Record: ``top_first_placement.rst``.
+Records: ``top_first_placement.rst`` and ``lane_register.rst`` (runs top-p3
+to top-g8). A dash in the commit column marks a run of a working tree that
+was changed again before it was committed; the record gives the change.

@@ -492,18 +492,18 @@ if {"hrm_top" in $levels} {
     set orientations [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {[dict get $slices $name] getOrient}]
     set arranged [expr {$nw_x0 == $sw_x0 && $ne_x0 == $se_x0 && $nw_y0 == $ne_y0 && $sw_y0 == $se_y0
                         && $nw_x1 < $ne_x0 && $sw_y1 < $nw_y0}]
-    result [expr {$orientations eq {R0 R0 R0 R0} && $arranged}] "partition orientation" \
+    result [expr {$orientations eq {R0 R0 MX MX} && $arranged}] "partition orientation" \
       "u_slice0..3 $orientations, [expr {$arranged ? "in a 2x2 array" : "not in a 2x2 array"}]"
 
     set facing {}
-    foreach {name expected} {u_slice0 north u_slice1 north u_slice2 north u_slice3 north} {
+    foreach {name expected} {u_slice0 north u_slice1 north u_slice2 south u_slice3 south} {
       set side [pin_side [dict get $slices $name]]
       if {$side ne $expected} {
         lappend facing "$name pins face $side"
       }
     }
     result [expr {![llength $facing]}] "partition pin edges" \
-      [expr {[llength $facing] ? [join $facing "; "] : "north row faces the north strip, south row the row channel"}]
+      [expr {[llength $facing] ? [join $facing "; "] : "north row faces the north strip, south row the south strip"}]
 
     set channels [list \
       "u_slice0-u_slice1" [um [expr {$ne_x0 - $nw_x1}]] \

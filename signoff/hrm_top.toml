@@ -1,4 +1,4 @@
-include = "signoff/hrm_top.limits.toml"
+include = ["signoff/hrm_top.limits.toml", "signoff/hrm_top.power.toml"]
 design = "design.json"
 patience = 4
 

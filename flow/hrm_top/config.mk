@@ -23,8 +23,17 @@ export ADDITIONAL_LEFS += $(SLICE_VIEWS)/hrm_slice.lef
 export ADDITIONAL_LIBS += $(SLICE_VIEWS)/hrm_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/hrm_slice_slow.lib,$(ADDITIONAL_LIBS)) \
                         $(SLICE_VIEWS)/hrm_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(filter-out %/hrm_slice_slow.lib,$(ADDITIONAL_LIBS)) \
+                           $(SLICE_VIEWS)/hrm_slice_typical.lib
+
+# The partition layout is merged into the top GDS.
+export SLICE_GDS ?= build/hrm_slice/6_final.gds
+export ADDITIONAL_GDS += $(SLICE_GDS)
 
 # ROUTING LAYERS
 # Partitions take M1 to M6. The top routes signals up to M7 over them, and
 # M8 and M9 carry only power.
 export MAX_ROUTING_LAYER = M7
+
+# GLOBAL ROUTE LAYERS
+export FASTROUTE_TCL = $(dir $(DESIGN_CONFIG))fastroute.tcl

@@ -52,14 +52,13 @@ set east_x [expr {$west_x + $partition_width + $column_channel}]
 set south_y [expr {$core_margin + $south_strip}]
 set north_y [expr {$south_y + $partition_height + $row_channel}]
 
-# Every partition has its pins on its north edge. The north row reads them
-# from the north strip and the south row from the row channel, so a lane bit
-# crosses one partition row at most. Records then cross the south row to the
-# writer, which they can afford because they run from register to register.
+# North row reads its pins from the north strip. The south row is mirrored
+# about x, which turns the same pin edge towards the south strip and keeps
+# each pin straight below its twin in the north row.
 place_macro -macro_name u_slice0 -location [list $west_x $north_y] -orientation R0
 place_macro -macro_name u_slice1 -location [list $east_x $north_y] -orientation R0
-place_macro -macro_name u_slice2 -location [list $west_x $south_y] -orientation R0
-place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation R0
+place_macro -macro_name u_slice2 -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation MX
 
 # DESTINATION BANKS
 # Banks are stacked against the west edge with their pin edge turned east (MY),

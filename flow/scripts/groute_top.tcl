@@ -8,19 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
 
 # GLOBAL ROUTE
-# With M7 as the top routing layer, the global router takes M7 over a
-# partition for a layer trapped between the partition's M6 obstruction and
-# the top of the stack, and gives it no tracks there (M7 resources fell from
-# 1.6 to 0.58 million with the partitions placed). M8 is therefore put in
-# range with no tracks at all, which opens M7 over the array and keeps
-# signals off M8.
 source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
-set_global_routing_layer_adjustment M8 1.0
-
-# M7 carries long straight drops over the array with vias only at the ends,
-# so it keeps more of its tracks than the platform's 25% derating leaves.
-set_global_routing_layer_adjustment M7 0.1
 
 # A few rounds are enough to show where the overflow sits. More rounds took
 # up to four minutes each without clearing it.

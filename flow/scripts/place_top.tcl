@@ -22,6 +22,9 @@ unset_case_analysis [get_ports test_mode]
 remove_buffers
 buffer_ports -inputs -outputs
 
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
@@ -30,8 +33,6 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # pins that they feed, out over the array. Cells of the lane and prune units
 # are moved back into the north strip at the nearest point, where their
 # inputs arrive, and the long wire south is left to the channel repeaters.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
 set north_bottom [[[$block findInst u_slice0] getBBox] yMax]
 set moved 0
 foreach inst [$block getInsts] {
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
 }
 puts "north strip units: $moved cells moved"
 
+
 # Cells are legalized while the channels are still blocked, because the
 # global placer leaves a few inside them, up to half the array from a free
 # row. Every legalization gets that reach. The channels are then opened to
@@ -59,10 +61,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 
 # CHANNEL REPEATERS
-# A net that crosses the row channel gets one repeater there, in line with
-# the pins that it feeds on the far side. The resizer would drop its own
-# repeaters over the partitions, up to 50 um from the nearest row. Clock nets
-# are left to the tree.
+# A net that crosses the row channel gets a repeater there for each
+# partition pin that it feeds on the far side, straight above or below that
+# pin, so that the wire runs on M7 without turning. Other far loads share one
+# repeater in line with them. The resizer would drop its own repeaters over
+# the partitions, up to 50 um from the nearest row. Clock nets are left to
+# the tree.
 set channel_bottom [[[$block findInst u_slice2] getBBox] yMax]
 set channel_top [[[$block findInst u_slice0] getBBox] yMin]
 set channel_y [expr {($channel_bottom + $channel_top) / 2}]
@@ -96,29 +100,45 @@ foreach net [$block getNets] {
   if {$clock || $driver_y eq "" || ($driver_y > $channel_bottom && $driver_y < $channel_top)} {
     continue
   }
-  set far {}
+  set groups {}
+  set cells {}
   set x_sum 0
   foreach load $loads {
     lassign $load term x y
-    if {($driver_y >= $channel_top && $y <= $channel_bottom) || ($driver_y <= $channel_bottom && $y >= $channel_top)} {
-      lappend far $term
+    if {!(($driver_y >= $channel_top && $y <= $channel_bottom) || ($driver_y <= $channel_bottom && $y >= $channel_top))} {
+      continue
+    }
+    # A port must keep the net of its own name, so nets that reach a port
+    # across the channel are left to the resizer.
+    if {[string match *dbBTerm* $term]} {
+      set groups {}
+      set cells {}
+      break
+    }
+    if {[[[$term getInst] getMaster] isBlock]} {
+      lappend groups [list $x [list $term]]
+    } else {
+      lappend cells $term
       incr x_sum $x
     }
   }
-  if {![llength $far]} {
-    continue
+  if {[llength $cells]} {
+    lappend groups [list [expr {$x_sum / [llength $cells]}] $cells]
   }
-  set repeater [odb::dbInst_create $block $repeater_master channel_repeater_$repeaters]
-  set far_net [odb::dbNet_create $block channel_net_$repeaters]
-  foreach term $far {
-    $term disconnect
-    $term connect $far_net
+  foreach group $groups {
+    lassign $group x far
+    set repeater [odb::dbInst_create $block $repeater_master channel_repeater_$repeaters]
+    set far_net [odb::dbNet_create $block channel_net_$repeaters]
+    foreach term $far {
+      $term disconnect
+      $term connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    $repeater setLocation $x $channel_y
+    $repeater setPlacementStatus PLACED
+    incr repeaters
   }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $far_net
-  $repeater setLocation [expr {$x_sum / [llength $far]}] $channel_y
-  $repeater setPlacementStatus PLACED
-  incr repeaters
 }
 puts "channel repeaters: $repeaters"
 global_connect

@@ -9,6 +9,8 @@ set reports $::env(REPORTS_DIR)
 # DETAILED ROUTE
 source $::env(FASTROUTE_TCL)
 set route_arguments [list \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/6_3_route_drc.rpt \
   -output_maze $::env(OBJECTS_DIR)/6_3_maze.log \
   -drc_report_iter_step 5 \

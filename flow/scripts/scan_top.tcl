@@ -64,6 +64,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $to connect $net
   }
 }
+
+# The scan stage names each segment's last net after the pin that it feeds.
+# A slash in a net name reads as the partition's own net in a flat session,
+# so these nets are renamed.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [$block findNet "u_slice0/scan_in\[$chain\]"]
+  if {$net ne "NULL"} {
+    $net rename top_scan_out_$chain
+  }
+}
+
 puts "scan: $lockups lockup latches on [$top_clock getName], $chain_count chains through [llength $slices] partitions"
 
 write_db $::env(RESULTS_DIR)/4_chains.odb

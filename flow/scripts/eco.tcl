@@ -29,6 +29,14 @@ if {!$repair_setup && $hold_misses == 0} {
   exit
 }
 
+# ECO_REPAIR=0 passes the routed database on unchanged, for a run whose
+# incremental route does not converge. The misses above stand.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  puts "eco: repair switched off (ECO_REPAIR=0), the database is written unchanged"
+  write_db $::env(RESULTS_DIR)/6_4_eco.odb
+  exit
+}
+
 # CONNECTIONS BEFORE
 # Each net is recorded with its pins and the master and place of every cell on
 # it. A net whose record differs after repair loses its wires and is routed
@@ -63,8 +71,13 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -max_passes 5 \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
+# Hold buffers take no SLVT, which is kept for setup.
 if {$hold_misses > 0} {
+  set slvt [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt
   repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_buffer_removal
+  unset_dont_use $slvt
+  set_flow_dont_use
 }
 
 # Cells that kept their master are locked, so that only new and resized cells
@@ -107,7 +120,8 @@ global_route -end_incremental -congestion_report_file $reports/6_4_eco_congestio
 # wires too, and the route is run again.
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break

@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] setup_corners.tcl]
+
+read_db $::env(RESULTS_DIR)/6_1_cts.odb
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FILE)
+set_flow_parasitics
+set_flow_dont_use
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# GLOBAL ROUTE
+# The top's route settings keep M8 in range with no tracks, and the guides
+# are checked below to keep signals off it.
+source $::env(FASTROUTE_TCL)
+# More rounds did not clear the overflow over the array at placement, so the
+# route goes on with what is left, and the stage reports it.
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $reports/6_2_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_2_groute_first
+
+# REPAIR ON ROUTED PARASITICS
+# SLVT goes to setup repair only, as in placement. Each incremental route
+# keeps the overflow that is left, with a few rounds on the changed nets.
+set slvt [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 3 -allow_congestion \
+  -congestion_report_file $reports/6_2_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use $slvt
+set_flow_dont_use
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+set_dont_use $slvt
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_dont_use $slvt
+set_flow_dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 3 -allow_congestion \
+  -congestion_report_file $reports/6_2_congestion_repair_timing.rpt
+
+# ANTENNAS
+set antenna_count [check_antennas -report_file $reports/6_2_antennas.txt]
+if {$antenna_count > 0} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+  set antenna_count [check_antennas -report_file $reports/6_2_antennas.txt]
+}
+puts "antenna violations after global route: $antenna_count"
+
+# GUIDES ON M8
+# The detailed router is held to M7, and stops on a guide above it.
+set high_guides 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "M8"} {
+      incr high_guides
+    }
+  }
+}
+puts "global route: $high_guides guides on M8"
+if {$high_guides > 0} {
+  error "global route left $high_guides guides on M8"
+}
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_db $::env(RESULTS_DIR)/6_2_groute.odb
+
+report_stage 6_2_groute
