@@ -2,7 +2,7 @@
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-floorplan-check signoff bench lint clean
+.PHONY: all ci ci-floorplan-check signoff handoff bench lint clean
 
 all: top-place
 
@@ -29,6 +29,35 @@ ci:
 ci-floorplan-check: build/hrm_slice/5_place.odb
 	CHECK_LEVELS=hrm_slice SLICE_DB=build/hrm_slice/5_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty for each corner, netlist, SPEF and the SDC of every
+# mode, for the partition and the top.
+HANDOFF := build/handoff
+MODES := func shift capture mbist
+
+handoff: slice-gds slice-abstract top-gds top-views
+	for level in hrm_slice hrm_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef $(HANDOFF)/$$level/; \
+	  cp build/$$level/views/* $(HANDOFF)/$$level/; \
+	  for mode in $(MODES); do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
+	done
+
+# SIGN-OFF
+# Both levels from their sources to GDS, ECOs included, then the sign-off
+# command on each level and the project's own checks. Every step runs even
+# when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STATUS := build/signoff_status.txt
+
+signoff:
+	$(MAKE) handoff
+	rm -f $(SIGNOFF_STATUS)
+	for step in slice-signoff top-signoff flat-timing targets checks-sim; do \
+	  if $(MAKE) $$step; then echo "$$step pass"; else echo "$$step FAIL"; fi >> $(SIGNOFF_STATUS); \
+	done
+	cat $(SIGNOFF_STATUS)
+	! grep -q FAIL $(SIGNOFF_STATUS)
 
 clean:
 	rm -rf build/hrm_slice build/hrm_top build/ci

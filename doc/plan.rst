@@ -524,9 +524,11 @@ width                                                              about 90 um
 The flop count comes from the FIFO (12 x 138), box queue (4 x 48), slot flags
 (768), drain buffer (4 x 136), pipeline and forwarding registers (about 600)
 and BIST engines and counters (about 150). The first synthesis at 13 entries
-gave 19,403 cells, and the outline became 93.312 x 99.9 um (370 rows, an even
-count), 55.6% utilized at the floorplan with flops counted at their scan
-area.
+gave 19,403 cells (93.312 x 99.9 um). With the lane register as the last four
+FIFO places (4 x 139 flops, and 9 FIFO entries), synthesis gives 17,397 cells
+and 3,978 flops, and the outline becomes 91.584 x 98.28 um (364 rows, an even
+count), 55.8% utilized at the floorplan with flops counted at their scan
+area (run slice-p7).
 
 Inside the partition the macros stand on the edge away from the pins, the
 payload array on one side and the instance and closest arrays stacked on the
@@ -555,7 +557,7 @@ Each strip was sized from the global-route overflow of the first top runs.
 ============== ========= ===========================================================
 item           size, um  basis
 ============== ========= ===========================================================
-partition      93.312    x 99.9, from the partition outline
+partition      91.584    x 98.28, from the partition outline
 west column    25.92     a bank (8.36) with its keep-out, and the west logic
 column channel 4.32      nothing crosses it
 row channel    9.72      channel repeaters only, under the 10 um limit
@@ -565,8 +567,8 @@ east strip     8.64      at 5.4 um, 921 vertical overflow from the record regist
 core margin    1.08      each side
 ============== ========= ===========================================================
 
-The core is 225.504 x 263.52 um and the die 227.664 x 265.68 um
-(60,487 um²). The north strip came out higher than the 16 to 20 um of the
+The core is 222.048 x 260.28 um and the die 224.208 x 262.44 um
+(58,841 um²), which is the outline of the block. The north strip came out higher than the 16 to 20 um of the
 first estimate, because 832 to 971 nets cross its centre instead of about 776.
 
 ================ ============================================== =====

@@ -118,7 +118,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(SLICE_GDS) flow/scripts/wir
 	klayout -zz -r flow/scripts/wire_ends.py -rd gds=$@
 
 top-route-image: $(TOP_BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen $(call TOP_STAGE,flow/scripts/image.tcl,6_image,4) STAGE_DB=6_final.odb OR_ARGS=-gui
+	QT_QPA_PLATFORM=offscreen $(call TOP_STAGE,flow/scripts/image.tcl,6_image,4) STAGE_DB=6_final.odb IMAGE_PIXELS=1600 OR_ARGS=-gui
 
 # The IR sources follow the die outline, so the sign-off configuration reads
 # a committed copy, which this target renews after a floorplan change.
@@ -137,7 +137,7 @@ $(TOP_BUILD)/views/hrm_top.lef: $(TOP_BUILD)/6_final.odb flow/scripts/views.tcl 
 	$(call TOP_STAGE,flow/scripts/views.tcl,7_views_typical,4) FLOW_CORNER=typical
 
 top-image: $(TOP_BUILD)/5_place.odb
-	QT_QPA_PLATFORM=offscreen $(call TOP_STAGE,flow/scripts/image_top.tcl,5_image,4)
+	QT_QPA_PLATFORM=offscreen $(call TOP_STAGE,flow/scripts/image.tcl,5_image,4) STAGE_DB=5_place.odb IMAGE_PIXELS=1600 OR_ARGS=-gui
 
 # CHECKS
 check-floorplan: $(TOP_BUILD)/5_place.odb $(SLICE_BUILD)/5_place.odb

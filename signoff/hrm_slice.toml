@@ -39,7 +39,7 @@ sdc = ["constraints/hrm_slice_mbist.sdc"]
 [[timing.port]]
 name = ["lane_valid", "lane_box", "lane_data"]
 modes = ["func", "mbist", "capture"]
-input_ns = [0.0, 0.7]
+input_ns = [0.05, 0.95]
 
 [[timing.port]]
 name = ["rst_n", "launch_valid", "launch_slot", "rec_ready", "prune_en", "mbist_start"]
@@ -52,9 +52,14 @@ modes = ["capture"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
-name = ["fifo_count", "box_count", "prune_valid", "prune_slot", "prune_tag", "prune_skip", "rec_valid", "rec_slot", "rec_data", "err_inactive", "err_unknown", "mbist_done", "mbist_fail"]
+name = ["prune_valid", "prune_slot", "prune_tag", "prune_skip", "rec_valid", "rec_slot", "rec_data", "err_inactive", "err_unknown", "mbist_done", "mbist_fail"]
 modes = ["func", "mbist", "capture"]
 output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["fifo_count", "box_count"]
+modes = ["func", "mbist", "capture"]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -69,7 +74,7 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["lane_valid", "lane_box", "lane_data"]
 modes = ["shift"]
-input_ns = [0.0, 4.45]
+input_ns = [0.05, 4.45]
 
 [[timing.port]]
 name = ["launch_valid", "launch_slot", "rec_ready", "prune_en", "mbist_start"]

@@ -94,10 +94,11 @@ foreach iterm $sram_clocks {
   puts [format "clock: %s/%s on %s through %s, %.1f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
 }
-global_connect
 
 # SCAN OUTPUTS
 # A lockup latch ends each chain, and every port that switches needs a buffer.
+# The port keeps the net of its own name, or the netlist ties the latch
+# output and the buffer output together under the port's name.
 set scan_index 0
 foreach bterm [$block getBTerms] {
   if {![string match "scan_out*" [$bterm getName]]} {
@@ -108,8 +109,9 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $sram_buffer_master scan_out_buffer_$scan_index]
   $buffer setLocation {*}[center [[$driver getInst] getBBox]]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block scan_out_port_$scan_index]
   $bterm disconnect
+  $latch_net rename scan_lockup_out_$scan_index
+  set port_net [odb::dbNet_create $block [$bterm getName]]
   $bterm connect $port_net
   [$buffer findITerm A] connect $latch_net
   [$buffer findITerm Y] connect $port_net
@@ -128,10 +130,11 @@ estimate_parasitics -placement
 report_stage 6_1_cts_tree
 
 # TIMING REPAIR
-# Hold is repaired with a margin of 10 ps, because a partition's hold reads
-# a few ps worse in flat timing of the top than alone.
+# Setup keeps 20 ps in hand, which routing took back in run slice-r5. Hold
+# is repaired with a margin of 10 ps, because a partition's hold reads a few
+# ps worse in flat timing of the top than alone.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 40
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 40
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

@@ -16,13 +16,16 @@ estimate_parasitics -global_routing
 report_stage 6_2_groute_first
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
+# Slew and capacitance keep a fifth in hand, and setup 20 ps. Extraction
+# after routing read the scan enable fan-out 17% over the 320 ps slew limit,
+# and setup 13 ps short (run slice-r5).
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
