@@ -33,9 +33,9 @@ set outside [at_mean_arrival core_clk]
 set lanes [get_ports {lane_valid lane_box lane_data}]
 set_input_delay {*}$outside -max 950 $lanes
 # The lanes reach the slice over the top's strip buffers and at least one partition
-# row of wire, so the top takes the hold margin of the lane register: 50 ps minimum
+# row of wire, so the top takes the hold margin of the lane register: 80 ps minimum
 # outside, which the top's hold repair holds it to through the slice views.
-set_input_delay {*}$outside -min 50 $lanes
+set_input_delay {*}$outside -min 80 $lanes
 
 # INPUTS FROM TOP REGISTERS
 set registered [get_ports {rst_n launch_valid launch_slot rec_ready prune_en}]

@@ -34,8 +34,8 @@ set outside [at_mean_arrival scan_clk]
 # after scan_clk0 and launches 3750 ps before it, so 3750 ps is added to the capture delays.
 set lanes [get_ports {lane_valid lane_box lane_data}]
 set_input_delay {*}$outside -max 4450 $lanes
-# The lanes keep 50 ps of hold outside the slice, as in the functional mode.
-set_input_delay {*}$outside -min 50 $lanes
+# The lanes keep 80 ps of hold outside the slice, as in the functional mode.
+set_input_delay {*}$outside -min 80 $lanes
 
 set registered [get_ports {launch_valid launch_slot rec_ready prune_en mbist_start}]
 set_input_delay {*}$outside -max 4150 $registered

@@ -655,7 +655,7 @@ other outputs                                 800 ps              278 ps
 Each figure in the last column is 1,111 ps less the outside delay and the
 33 ps setup uncertainty. The held counts add the lane register's words after
 the flops, and in the top they feed only the compare in front of the ready
-flop. For hold, the lane inputs keep 50 ps of minimum delay outside the
+flop. For hold, the lane inputs keep 80 ps of minimum delay outside the
 slice. The top's lane wires cross a strip and often a partition row, and the
 top's hold repair sees the requirement through the slice views.
 

@@ -36,8 +36,11 @@ The two count outputs feed only the ready compare in the top, whose path had
 over 500 ps to spare, so they now have 600 ps outside (slice-p7). A first
 back-end run of the register with a lane input hold budget of 0 ps put hold
 buffers on most of the 560 register inputs after the clock tree (hold TNS
--6.4 ns at global route, 24,686 cells). The lanes now keep 50 ps of minimum
-delay outside the partition, which the top's long lane wires give.
+-6.4 ns at global route, 24,686 cells). With 50 ps of minimum delay kept
+outside the partition (slice-r5), global-route repair still put 81 hold
+buffers in, several of them on lane inputs, and the routed lane path missed
+setup by 13 ps. The lanes now keep 80 ps outside, which the top's lane wires
+across a strip and a partition row give.
 
 ======== ================================= ========= ======== ======== ======= ============= =======================
 run      change                            WNS ps    TNS ns   SLVT     cells   outline um    worst group

@@ -20,3 +20,20 @@ On the undamaged databases ``check_flow.tcl`` passes on the placed partition
 and ``check_floorplan.tcl`` passes 27 of 27 on both placed levels (runs
 slice-p4 and top-p2). A clean checkout ran ``.ci/run`` from an empty HOME in
 16 minutes with exit 0.
+
+Chain ends and synchronizers
+----------------------------
+
+With the lane register in the partition, the floorplan check failed every
+chain of the partition in CI: ``chain 0 ends on synchronizer stage
+landed_words[385]``. It took any register fed from a port for the first
+stage of a synchronizer, and the lane register is fed from ports. The check
+now also asks that the register's output reach nothing but the D pin of one
+other register, through inverters and buffers. On the placed top it then
+finds the first stages of both reset synchronizers
+(``u_core_reset_sync/meta_n``, ``u_axi_reset_sync/meta_n``) and not the lane
+or ready registers, and the partition passes 10 of 10. It does not find
+``u_mbist/enable_meta_q``, whose input passes the reset gate, so that
+synchronizer is kept off the chain ends only by the scan stage's own list
+(``SCAN_AVOID_END``). Sign-off's crossings check passed on the partition in
+run slice-s3.

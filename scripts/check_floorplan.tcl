@@ -224,6 +224,46 @@ proc fed_by_port {inst} {
   return 0
 }
 
+# The first stage also feeds nothing but the D pin of the second, through
+# inverters and buffers (the kit's scan flop has only QN). A port-fed register
+# whose output goes on into logic, such as the partition's lane register, is
+# no synchronizer.
+proc synchronizer_first {inst} {
+  if {![fed_by_port $inst]} {
+    return 0
+  }
+  set loads {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[regexp {^(INV|BUF|HB)} [[$load_inst getMaster] getName]]} {
+        set output [[$load_inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load [lindex $loads 0]
+  return [expr {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm CLK] ne "NULL"}]
+}
+
 # Walks chain i from scan_in[i]. Returns a dict with the segment lengths, the
 # partitions passed in order and any fault found.
 proc trace_chain {block chain} {
@@ -331,7 +371,7 @@ proc check_chains {level block partitions} {
       lappend faults "chain $chain lockup [$lockup getName] is clocked from $lockup_root, its segment from $main_root"
     }
     set last [lindex [dict get $trace last_flops] 0]
-    if {[fed_by_port $last]} {
+    if {[synchronizer_first $last]} {
       lappend faults "chain $chain ends on synchronizer stage [$last getName]"
     }
   }

@@ -39,7 +39,7 @@ sdc = ["constraints/hrm_slice_mbist.sdc"]
 [[timing.port]]
 name = ["lane_valid", "lane_box", "lane_data"]
 modes = ["func", "mbist", "capture"]
-input_ns = [0.05, 0.95]
+input_ns = [0.08, 0.95]
 
 [[timing.port]]
 name = ["rst_n", "launch_valid", "launch_slot", "rec_ready", "prune_en", "mbist_start"]
@@ -74,7 +74,7 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["lane_valid", "lane_box", "lane_data"]
 modes = ["shift"]
-input_ns = [0.05, 4.45]
+input_ns = [0.08, 4.45]
 
 [[timing.port]]
 name = ["launch_valid", "launch_slot", "rec_ready", "prune_en", "mbist_start"]

@@ -114,14 +114,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/6_4_eco_congestion.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # A new cell can take the access points of a pin on a net that was not
 # touched, and the router then stops with DRT-1231. Such a net loses its
 # wires too, and the route is run again.
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)} message]
+  set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break

@@ -7,10 +7,11 @@ set_flow_parasitics
 set reports $::env(REPORTS_DIR)
 
 # DETAILED ROUTE
+# The top's global route keeps M8 in range with no tracks, so the detailed
+# router is held to the signal layers.
 source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/6_3_route_drc.rpt \
   -output_maze $::env(OBJECTS_DIR)/6_3_maze.log \
   -drc_report_iter_step 5 \
