@@ -1,6 +1,15 @@
 include = "signoff/hrm_slice.limits.toml"
 design = "designs/hrm_slice.json"
 
+# The sustained workload sets power and IR by default. The random-fill shift
+# workload is the variant -D workload=test=shift, whose power covers the
+# whole run.
+[vars]
+workload = "test=workload"
+
+[power]
+workload = "$workload"
+
 [files]
 synth = "build/hrm_slice/1_synth.v"
 odb = "build/hrm_slice/6_final.odb"
