@@ -37,3 +37,28 @@ or ready registers, and the partition passes 10 of 10. It does not find
 synchronizer is kept off the chain ends only by the scan stage's own list
 (``SCAN_AVOID_END``). Sign-off's crossings check passed on the partition in
 run slice-s3.
+
+Checks added for the first full pass
+------------------------------------
+
+Each was run once on a damaged copy in a build folder and failed there:
+
+- ``scripts/flat_timing.tcl``: a partition sign-off folder without
+  ``parasitics/FF.spef`` gave ``func fast FAIL missing file``, exit 1; a
+  netlist with one cell renamed gave ``4 unlinked cells``, exit 1.
+- ``scripts/targets.tcl``: a missing top database and a workload log with
+  ``results_per_kcycle 3900`` gave ``8 of 17 rows failed or could not be
+  measured``, exit 1.
+- ``make scan-sim``: a partition netlist with one scan input tied low gave
+  ``3598 of 7239 samples wrong`` on chain 7 and ``NETLIST FAIL scan``.
+- ``make reset-sim``: a top netlist with the driver of ``launch_ready`` left
+  open gave ``launch_ready is z`` and ``RESET FAIL``, exit 1.
+- BIST on the netlists: a fault with no expected mask gave ``mbist_fail is
+  1, expected 0``, exit 1.
+- ``scripts/chain_map.tcl``: a partition database with one scan input
+  disconnected stopped with ``feeds 0 chain elements``, exit 1.
+
+The same simulations pass on the placed top (run top-p8) with the routed
+partition (run slice-r6): all 8 chains, the reset check and BIST with three
+injected faults. Flat timing and the targets script have not run on final
+databases, because the top has none.

@@ -47,6 +47,11 @@ run         commit   stage         WNS ps   TNS ns   hold ps overflow DRC    cel
 slice-r1    d7aac9a  routed, GDS   -161.7   -238.7   +4.4    0        11,709 3,694 um2  flow report after routing; DRC is the sign-off router check
 slice-s1    d7aac9a  sign-off run  -158.9   -233     +3.8    -        11,632 3,694 um2  ``signoff run signoff/hrm_slice.toml``: SIGNOFF FAIL
 slice-s2    adbaf00  sign-off run  -158.9   -233     +3.8    -        0      3,694 um2  ECO stage reroutes and writes before extraction; routing, drc, lvs, structure pass
+slice-r5    28068c0  routed, GDS   -13.0    -0.07    +0.5    0        0      -          lane register; ECO route stopped on DRT-1231, run with ECO_REPAIR=0
+slice-s3    28068c0  sign-off run  -62.6    -        -37.4   -        0      3,268 um2  structure, equiv, rtl fail on a loop through each scan_out; lane hold in shift
+slice-r6    5b6c3c0  routed, GDS   -9.1     -0.04    -0.1    0        0      -          scan_out nets renamed, 80 ps lane hold outside, repair margins; ECO_REPAIR=0
+slice-s4    5b6c3c0  sign-off run  -31.7    -        -2.8    -        0      3,269 um2  26 checks pass; slack open (func SS -1.2 ps); IR 0.46%
+slice-s5    5b6c3c0  sign-off run  -31.7    -        -2.8    -        0      3,269 um2  the same layout with ``--record``: runs/signoff.csv written
 =========== ======== ============= ======== ======== ======= ======== ====== ========== ================================================
 
 Record: ``slice_first_signoff.rst`` (both runs).
@@ -73,6 +78,7 @@ top-p6      -        placement     -0.95    -0.002   -       -        -      wri
 top-g6      -        global route  -224.7   -199.9   -       19,732   -      south row in R0 dropped after this run
 top-p8      -        placement     -4.3     -0.01    -       -        -      south row MX, a channel repeater for each far partition pin
 top-g8      -        global route  -202.9   -30.2    -       3,656    -      overflow in the north strip and the column channel at its mouth
+top-r1      faac36b  tree, GR      -893.2   -120.3   -188.4  9,883    -      after the tree -30.1 ps, +6.7 ps hold; first global route, repair stopped after 50 min
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst`` and ``lane_register.rst`` (runs top-p3

@@ -12,70 +12,81 @@ AXI4-Lite registers and the test and BIST control.
 
 ![placed hrm_top: four partitions in a 2x2 array, top logic in the strips](runs/hrm_top_place.png)
 
-The block is **not signed off**. This is the trial netlist: both levels are
-synthesized at full size and placed on the designed floorplan, and the partition
-is routed to GDS with a first sign-off run. The top's clock tree and routing,
-and clean sign-off runs of both levels in all four modes, are the next work.
+The block is **not signed off**. Both levels are synthesized at full size and
+placed on the designed floorplan within 5% of the period at SS. The
+partition is routed to GDS and its sign-off run leaves only slack open, by a
+few ps. The top has its clock tree, but its global route still overflows and
+it has no routed database, so the top's sign-off run and the checks that need
+its final netlist have not run.
+
+RTL freeze is not declared yet, because the top's routing may still call for
+RTL changes. The floorplan uses a die of 224.208 x 262.44 um (58,841 um²),
+derived in the plan from partitions of 91.584 x 98.28 um.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-[runs/runs.rst](runs/runs.rst), which gives each run's commit. The RTL has
-not changed since commit 0a6443a, and the last top runs use the flow scripts
-of commit 73a8d0e. The die is 227.664 x 265.68 um.
+[runs/runs.rst](runs/runs.rst), which gives each run's commit. The RTL is that
+of commit 611d05e.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition -158.9 ps after routing (lane inputs); top -167.3 ps after placement, -206 ps at global route | slice-s1, top-p2, top-g2 |
-| hold at SS and FF | slack at least 0 | partition +3.8 ps (FF) | slice-s1 |
-| within 5% of the period at placement | WNS at least -56 ps | partition -54.9 ps; top -167.3 ps (miss, review P1) | slice-p4, top-p2 |
-| sustained throughput | at least 4,000 results per kilocycle | 4,000 | bench-2 |
-| prune latency | at most 8 edges | asserted on every box of every run; worst seen 8 | bench-2 |
-| partition size | planned 21,000 cells | 19,403 synthesized at `FIFO_DEPTH` 13 | slice-p4 |
-| top size | planned 18,000 cells of its own | 24,766 synthesized | top-p2 |
-| SLVT share | at most 25% of cells | partition 14.3%; top 31.5% (miss) | slice-r1, top-p2 |
-| hold buffers | under 10% of cell area | partition 7.7%; top not measured | slice-r1 |
-| partition utilization | 56% at the start | 55.6% at floorplan | slice-p4 |
-| channels between partitions | at most 10 um | 4.32 and 9.72 um | top-p2 |
-| top global route | no overflow | 1,050 | top-g2 |
-| static IR drop, partition share | at most 0.6% | 0.33% on the sustained workload; shift workload not run | slice-s1 |
+| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition -1.2 ps in func and mbist (2 endpoints), -31.7 ps in shift (held-count outputs); top -893 ps at its first global route | slice-s4, top-r1 |
+| hold at SS and FF | slack at least 0 | partition -2.8 ps at FF (3 scan inputs); top -188 ps at its first global route | slice-s4, top-r1 |
+| within 5% of the period at placement | WNS at least -56 ps | partition +0.1 ps; top -4.3 ps | slice-p7, top-p8 |
+| sustained throughput | at least 4,000 results per kilocycle | 4,000 | bench-3 |
+| prune latency | at most 8 edges | every box checked at exactly edge 5 + k; worst 8 | bench-3 |
+| partition size | planned 21,000 cells | 17,397 synthesized at `FIFO_DEPTH` 13 | slice-p7 |
+| top size | planned 18,000 cells of its own | 27,901 placed | top-p8 |
+| SLVT share | at most 25% of cells | partition 0.1% placed; top 1.9% placed | slice-p7, top-p8 |
+| hold buffers | under 10% of cell area | partition not measured on this layout (7.7% on slice-r1); top not measured | - |
+| partition utilization | 56% at the start | 55.8% at floorplan | slice-p7 |
+| channels between partitions | at most 10 um | 4.32 and 9.72 um | top-p8 |
+| top global route | no overflow | 3,656 after placement, 9,883 after the tree | top-g8, top-r1 |
+| static IR drop, partition share | at most 0.6% | 0.46% on the sustained workload; shift workload not measured | slice-s4 |
 | static IR drop, top share | at most 1.8% | not run | - |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | bench-2 |
-| coverage | 90% of lines and branches | 100% and 100% | bench-2 |
-| sign-off in four modes, both levels | SIGNOFF PASS | partition: routing, drc, lvs, gatesim, equiv pass; slack, clocks, electrical open; top not run | slice-s2 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | bench-3 |
+| coverage | 90% of lines and branches | 100% and 100% | bench-3 |
+| sign-off in four modes, both levels | SIGNOFF PASS | partition: 26 checks pass, slack open; top not run | slice-s4, slice-s5 |
 
 Every miss is listed in `signoff/pending` with its figure. SRAM timing and
 power rest on the kit's typical-only macro views and are estimates.
 
 ## Status
 
-Closed: specification, plan and review table; full RTL of both levels; the
-reference model and the bench (11 runs, 1.5 s on RTL); constraints for the
-four modes at both levels; the partition flow from synthesis to GDS and the
-top flow through global route; the CI checks.
+Closed: specification, plan and review table (R1 to R11, S1 to S3, P1, P2,
+L1 to L5, F1 to F5); full RTL of both levels with the partition's lane
+register; the reference model and the bench (11 runs); constraints for the
+four modes at both levels; the partition flow from synthesis to GDS and
+views; the top flow through the clock tree; the CI checks with coverage; the
+own checks (flat timing, targets, scan shift, four-state reset, BIST on
+netlists, chain map) and `make signoff` and `make handoff`.
 
 Open, in the order we expect to work on them:
 
-- The lane input path. It binds the partition after routing and the top at
-  placement (review P1). Both proposed fixes change the architecture and
-  need review first.
-- The port gating of the top takes the core reset from a flop with the whole
-  domain's fan-out (review P2).
-- The partition's clock slew at the lockup latches (61 ps against 60) and
-  its unbuffered `scan_out` ports (run slice-s2).
-- The top has no clock tree, routing or sign-off run yet, and the project's
-  own scripts (scan shift simulation, four-state reset check, flat timing,
-  BIST on the final netlists) are not written yet.
-- Build stages follow file dates, not content.
+- The top's global route: 3,656 overflow after placement, mostly in the
+  north strip, and 9,883 after the tree; its repair at global route did not
+  converge (run top-r1). Detailed routing, GDS, views and sign-off of the top
+  follow.
+- The partition's last slack misses, which the ECO stage should repair. Its
+  incremental route stopped twice on DRT-1231 and was switched off with
+  `ECO_REPAIR=0` (runs slice-r5, slice-r6).
+- Flat timing and the targets script on final databases, and the simulations
+  on the final top netlist; they ran only on the placed top.
+- The shift-workload power and IR variant of both levels.
+- RTL freeze.
 
 ## Outside the sign-off command
 
 `scripts/check_flow.tcl` holds the partition flow to its constraints, macros,
 supplies, pin edge, layers and scan chains, and `scripts/check_floorplan.tcl`
-holds both placed levels to the floorplan and scan targets. Each was seen to
-fail on a damaged input ([runs/own_checks.rst](runs/own_checks.rst)). CI runs
-the floorplan check on the partition, the level it places. The project's
-other own checks are listed as open above.
+holds both placed levels to the floorplan and scan targets. CI runs the
+floorplan check on the partition, the level it places. `scripts/flat_timing.tcl`
+times both levels' final netlists and parasitics in one session a mode and
+corner, `scripts/targets.tcl` measures the targets that the command does not,
+and `tb/netlist/` holds the scan shift, BIST and four-state reset simulations
+of both netlists (`make checks-sim`). Each was seen to fail on a damaged input
+([runs/own_checks.rst](runs/own_checks.rst)).
 
 ## Layout of the repository
 
@@ -106,6 +117,8 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3.
 | `make bench` | `signoff run` of the design and bench checks on the RTL |
 | `make slice-place` | partition from synthesis through placement, a database a stage in `build/hrm_slice/` |
 | `make top-place` | top level through placement in `build/hrm_top/` (needs the partition views) |
-| `.ci/run` | the landing checks, about 16 minutes on 8 threads |
+| `make signoff` | both levels to GDS, sign-off of each and the own checks; fails if any step fails |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `.ci/run` | the landing checks, about 10 to 16 minutes on 8 threads |
 
 `build/` holds every generated file and is never committed.
