@@ -1,14 +1,21 @@
 include = "signoff/hrm_slice.limits.toml"
 design = "designs/hrm_slice.json"
 
-# The sustained workload sets power and IR by default. The random-fill shift
-# workload is the variant -D workload=test=shift, whose power covers the
-# whole run.
+# The sustained workload sets power and IR by default, over its steady
+# window. The shift workload is the variant
+#   -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+# whose window holds only the 400 shift cycles.
 [vars]
 workload = "test=workload"
+power_mode = "func"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
 
 [power]
 workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [files]
 synth = "build/hrm_slice/1_synth.v"
@@ -91,9 +98,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.15]
 
 [[timing.port]]
-name = ["fifo_count", "box_count", "prune_valid", "prune_slot", "prune_tag", "prune_skip", "rec_valid", "rec_slot", "rec_data", "err_inactive", "err_unknown", "mbist_done", "mbist_fail"]
+name = ["prune_valid", "prune_slot", "prune_tag", "prune_skip", "rec_valid", "rec_slot", "rec_data", "err_inactive", "err_unknown", "mbist_done", "mbist_fail"]
 modes = ["shift"]
 output_ns = [0.0, 4.55]
+
+[[timing.port]]
+name = ["fifo_count", "box_count"]
+modes = ["shift"]
+output_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = ["rst_n"]

@@ -8,8 +8,14 @@ patience = 4
 related_clocks = [["core_clk", "axi_clk"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 # The partition views come from its routed database, or in CI from its placed one.
+# The shift workload is the variant
+#   -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 [vars]
 slice_views = "build/hrm_slice/views"
+workload = "test=workload"
+power_mode = "func"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
 
 [files]
 synth = "build/hrm_top/1_synth.v"
@@ -118,9 +124,10 @@ reason = "chains and their lockup latches are stitched after placement"
 
 # POWER
 [power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # STRUCTURE
 [[allow]]

@@ -71,6 +71,7 @@ module hrm_tb;
   real period_ns;
   bit  scan_running = 0;
   int  shift_cycles = 0;
+  realtime shift_start_ns = 0;
 
   initial begin
     core_clk  = 0;
@@ -1599,10 +1600,13 @@ module hrm_tb;
     axi_armed  = 0;
     model_on   = 0;
     run_cycles(2);
+    shift_start_ns = $realtime;
     scan_running = 1;
     while (shift_cycles < 400)
       cycle();
     scan_running = 0;
+    $display("FIGURE shift_start_ns %0d", int'(shift_start_ns));
+    $display("FIGURE shift_end_ns %0d", int'($realtime));
     run_cycles(2);
     scan_en = 0;
 
