@@ -93,9 +93,11 @@ place_edge_pins [write_port_ports 1] south M5 \
 
 # WEST: LAUNCH, CLOCKS AND RESETS, AXI4-LITE
 # M6 crosses the destination banks, which block M1 to M4 along the west edge.
+# Launch enters beside the south row, so that the active array settles near
+# the writer that clears it, and off the lane spread in the north strip.
 set launch [concat launch_valid launch_ready [bus launch_ray 10] [bus launch_warp 6] [bus launch_lane 5] \
   [bus launch_reg 8] [bus launch_fields 4] launch_last launch_done_valid [bus launch_done_warp 6]]
-place_edge_pins $launch west M6 [expr {$north_y + 10}] [expr {$north_y + $partition_height - 10}]
+place_edge_pins $launch west M6 [expr {$south_y + 10}] [expr {$south_y + $partition_height - 10}]
 
 set clocks_resets {core_rst_n core_clk axi_clk axi_rst_n}
 place_edge_pins $clocks_resets west M6 [expr {$north_y - $row_channel / 2 - 3}] [expr {$north_y - $row_channel / 2 + 3}]
@@ -104,7 +106,7 @@ set axi [concat [bus s_axi_awaddr 12] [bus s_axi_awprot 3] s_axi_awvalid s_axi_a
   [bus s_axi_wdata 32] [bus s_axi_wstrb 4] s_axi_wvalid s_axi_wready [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready \
   [bus s_axi_araddr 12] [bus s_axi_arprot 3] s_axi_arvalid s_axi_arready \
   [bus s_axi_rdata 32] [bus s_axi_rresp 2] s_axi_rvalid s_axi_rready]
-place_edge_pins $axi west M6 [expr {$south_y + 10}] [expr {$south_y + $partition_height - 10}]
+place_edge_pins $axi west M6 [expr {$north_y + 10}] [expr {$north_y + $partition_height - 10}]
 
 # EAST: TEST
 set test [concat scan_clk0 scan_clk1 scan_clk2 scan_clk3 test_mode scan_en [bus scan_in 8] [bus scan_out 8] \
