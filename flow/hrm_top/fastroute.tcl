@@ -10,5 +10,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment M8 1.0
 
 # M7 carries long straight drops over the array with vias only at the ends,
-# so it keeps more of its tracks than the platform's 25% derating leaves.
-set_global_routing_layer_adjustment M7 0.1
+# so it keeps all of its tracks. With 10% held back, lane bits to the south
+# row took detours of up to 300 um around full columns (run top-g11).
+set_global_routing_layer_adjustment M7 0.0
