@@ -42,9 +42,16 @@ set_input_delay {*}$outside -max 4150 $registered
 set_input_delay {*}$outside -min 0 $registered
 
 # u_slice3 launches 1250 ps before the top registers capture on scan_clk0.
-set results [get_ports {fifo_count box_count prune_valid prune_slot prune_tag prune_skip rec_valid rec_slot rec_data err_inactive err_unknown mbist_done mbist_fail}]
+set results [get_ports {prune_valid prune_slot prune_tag prune_skip rec_valid rec_slot rec_data err_inactive err_unknown mbist_done mbist_fail}]
 set_output_delay {*}$outside -max 4550 $results
 set_output_delay {*}$outside -min 0 $results
+
+# The held counts pass an adder after their flops, and the top's ready logic
+# takes 600 ps of them in func. Of the 1250 ps here the top keeps 650 ps and
+# the slice gets 600 ps.
+set counts [get_ports {fifo_count box_count}]
+set_output_delay {*}$outside -max 4400 $counts
+set_output_delay {*}$outside -min 0 $counts
 
 # SCAN
 # scan_in of u_slice0 comes from the top segment's lockup latch on the same phase, which

@@ -659,6 +659,12 @@ flop. For hold, the lane inputs keep 80 ps of minimum delay outside the
 slice. The top's lane wires cross a strip and often a partition row, and the
 top's hold repair sees the requirement through the slice views.
 
+In ``shift`` the top captures on ``scan_clk0`` 1,250 ps after ``u_slice3``
+launches on ``scan_clk3``. Outputs from the slice keep 450 ps of this, except
+the held counts, which keep 600 ps. The top then has 650 ps for the compare in
+front of the ready flop, against 600 ps in ``func``. A first split of 450 ps
+for every output left the counts 31.7 ps short in the slice (run slice-s4).
+
 - Compare-replace loop. From the C registers, the +inf select, the 32-bit
   compares and the 2:1 select by the W decision fit in 1,078 ps less setup
   and OCV. We estimate about 500 ps, with SLVT cells held
