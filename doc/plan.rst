@@ -545,10 +545,17 @@ Top
   row channel straight above that pin.
 - Row channel: only repeaters, one for each partition pin that a net reaches
   across the channel.
-- South strip: the record writer and the fan-out to the register-bank pins.
-- West column: launch and AXI logic, the four destination banks stacked with
-  their pins facing east, the active array, warp counts, register file,
-  reset synchronizers and BIST control.
+- South strip: the record writer and the fan-out to the register-bank pins,
+  with the warp counts at its west end.
+- West column: the four destination banks stacked with their pins facing
+  east, the launch logic with its active array, the AXI front end, reset
+  synchronizers and BIST control. The register file sits in the north-west
+  corner.
+- The launch pins lie on the west edge beside the south row and the AXI4-Lite
+  pins beside the north row. The active array is cleared by the writer in
+  the south strip, and with the launch pins beside the north row it spread
+  along the north strip and crowded the lane spread there (record
+  ``top_congestion.rst``).
 - East strip: test port buffers.
 
 The die outline follows from the partitions, the channels and the strips.

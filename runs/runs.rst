@@ -19,6 +19,7 @@ slice-p4    FIFO 13, ``lane_box``, 0a6443a   placement -54.9    -60.0    -      
 slice-p5    lane register, FIFO of 13        placement +3.6     0        -      -        -     3,362 um2  SLVT 0.0%; 19,774 cells; 95.904 x 102.6 um
 slice-p6    register as last 4 FIFO places   placement -25.1    -0.08    -      -        -     2,901 um2  count outputs miss; 17,226 cells
 slice-p7    count outputs 600 ps, 611d05e    placement +0.1     0        -      -        -     2,893 um2  SLVT 0.1%; 17,136 cells; 91.584 x 98.28 um
+slice-p8    as slice-p7, 385e9d0             placement +0.1     0        -      -        -     2,893 um2  the same run on a new machine: same figures
 =========== ================================ ========= ======== ======== ====== ======== ===== ========== ========================================
 
 Records: ``slice_fifo_depth.rst`` (the depth from the first count),
@@ -52,6 +53,10 @@ slice-s3    28068c0  sign-off run  -62.6    -        -37.4   -        0      3,2
 slice-r6    5b6c3c0  routed, GDS   -9.1     -0.04    -0.1    0        0      -          scan_out nets renamed, 80 ps lane hold outside, repair margins; ECO_REPAIR=0
 slice-s4    5b6c3c0  sign-off run  -31.7    -        -2.8    -        0      3,269 um2  26 checks pass; slack open (func SS -1.2 ps); IR 0.46%
 slice-s5    5b6c3c0  sign-off run  -31.7    -        -2.8    -        0      3,269 um2  the same layout with ``--record``: runs/signoff.csv written
+slice-r7    385e9d0  routed, GDS   -9.1     -0.04    -0.1    0        0      3,269 um2  repeat of slice-r6 on a new machine; ECO_REPAIR=0
+slice-e1    385e9d0  ECO           -        -        -       -        665    -          DRT-1231 twice, then every signal wire removed: 665 violations left, 638 of them clock nets against the rails (57 min)
+slice-e2    -        ECO           -        -        -       -        10,711 -          nets of every cell within 2 um of a changed cell routed again (5,806): DRT-1231 on the same pin, stopped
+slice-s6    3941424  sign-off run  -1.2     -        -2.8    -        0      3,269 um2  on slice-r7: 26 checks pass, slack open; shift +45.2 ps with the counts' new budget; IR 0.47%
 =========== ======== ============= ======== ======== ======= ======== ====== ========== ================================================
 
 Record: ``slice_first_signoff.rst`` (both runs).
@@ -79,8 +84,17 @@ top-g6      -        global route  -224.7   -199.9   -       19,732   -      sou
 top-p8      -        placement     -4.3     -0.01    -       -        -      south row MX, a channel repeater for each far partition pin
 top-g8      -        global route  -202.9   -30.2    -       3,656    -      overflow in the north strip and the column channel at its mouth
 top-r1      faac36b  tree, GR      -893.2   -120.3   -188.4  9,883    -      after the tree -30.1 ps, +6.7 ps hold; first global route, repair stopped after 50 min
+top-p9      385e9d0  placement     -4.3     -0.01    -       -        -      repeat of top-p8 (placed partition views): same figures
+top-g9      385e9d0  global route  -202.9   -30.2    -       3,656    -      2,036 in the north strip, where the active array had spread
+top-p10     e0dd4bf  placement     -3.9     -0.01    -       -        -      launch pins beside the south row (placed views)
+top-g10     e0dd4bf  global route  -317.6   -128.1   -       1,391    -      north strip 0
+top-p11     e0dd4bf  placement     +5.1     0        -       -        -      routed partition views (slice-r7); ``ready_occ`` +79.5 ps
+top-g11     e0dd4bf  global route  -364.2   -35.1    -       1,580    -      lane bits to the south row detour round full M7 columns
+top-g12     203772d  global route  -119.8   -9.9     -       882      -      M7 keeps all its tracks
+top-r2      203772d  tree, GR      -293.7   -4.5     -19.7   189      -      tree -21.5 ps, hold -97.8 ps (repair stopped at 50 buffers); GR repair 25 min
+top-r3      -        tree, GR      -136.0   -84.9    -113.2  374      -      hold repair allowed to cost setup: tree -75.3 ps, +6.9 ps hold (1,947 buffers); at GR hold -140.6 ps on 1,214 endpoints; stopped, dropped
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
-Records: ``top_first_placement.rst`` and ``lane_register.rst`` (runs top-p3
-to top-g8). A dash in the commit column marks a run of a working tree that
+Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
+to top-g8) and ``top_congestion.rst`` (runs top-p9 to top-g12). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.
