@@ -57,6 +57,7 @@ slice-r7    385e9d0  routed, GDS   -9.1     -0.04    -0.1    0        0      3,2
 slice-e1    385e9d0  ECO           -        -        -       -        665    -          DRT-1231 twice, then every signal wire removed: 665 violations left, 638 of them clock nets against the rails (57 min)
 slice-e2    -        ECO           -        -        -       -        10,711 -          nets of every cell within 2 um of a changed cell routed again (5,806): DRT-1231 on the same pin, stopped
 slice-s6    3941424  sign-off run  -1.2     -        -2.8    -        0      3,269 um2  on slice-r7: 26 checks pass, slack open; shift +45.2 ps with the counts' new budget; IR 0.47%
+slice-s7    5039782  sign-off run  -1.2     -        -2.8    -        0      3,269 um2  the same layout with ``--record``: runs/signoff.csv written again; SIGNOFF OPEN, only slack
 =========== ======== ============= ======== ======== ======= ======== ====== ========== ================================================
 
 Record: ``slice_first_signoff.rst`` (both runs).

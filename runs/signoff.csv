@@ -1,6 +1,8 @@
 name,figure,value
 hrm_slice,bench_cycles,2486
 hrm_slice,bench_results_per_kcycle,4000
+hrm_slice,bench_shift_end_ns,2262
+hrm_slice,bench_shift_start_ns,261
 hrm_slice,bench_steady_end_ns,2692
 hrm_slice,bench_steady_start_ns,468
 hrm_slice,cell_area_um2,3268.5
@@ -10,8 +12,8 @@ hrm_slice,excepted_endpoints,0
 hrm_slice,exceptions,5
 hrm_slice,hold_slack_ns,-0.002848
 hrm_slice,period_ns,1.111
-hrm_slice,power_mw,15.4546
-hrm_slice,setup_slack_ns,-0.031654
+hrm_slice,power_mw,15.6096
+hrm_slice,setup_slack_ns,-0.001227
 hrm_slice,synth_cells,17397
 hrm_slice,timed_endpoints,38044
 hrm_slice,wire_length_um,142331
