@@ -14,12 +14,14 @@ AXI4-Lite registers and the test and BIST control.
 
 The block is **not signed off**. Both levels are synthesized at full size and
 placed on the designed floorplan within 5% of the period at SS. The
-partition is routed to GDS and its sign-off run leaves only slack open, by a
-few ps. The top has its clock tree, but its global route still overflows and
-it has no routed database, so the top's sign-off run and the checks that need
-its final netlist have not run.
+partition is routed to GDS, and its sign-off run (`SIGNOFF OPEN`) leaves only
+slack open, by 1.2 ps of setup and 2.8 ps of hold. The top now routes
+globally with little overflow and has been taken into detailed routing, but
+its clock tree leaves setup and hold misses of tens to hundreds of ps, and
+the top's sign-off run and the checks that need its final netlist have not
+run to the end.
 
-RTL freeze is not declared yet, because the top's routing may still call for
+RTL freeze is not declared yet, because the top's timing may still call for
 RTL changes. The floorplan uses a die of 224.208 x 262.44 um (58,841 um²),
 derived in the plan from partitions of 91.584 x 98.28 um.
 
@@ -31,23 +33,23 @@ of commit 611d05e.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition -1.2 ps in func and mbist (2 endpoints), -31.7 ps in shift (held-count outputs); top -893 ps at its first global route | slice-s4, top-r1 |
-| hold at SS and FF | slack at least 0 | partition -2.8 ps at FF (3 scan inputs); top -188 ps at its first global route | slice-s4, top-r1 |
-| within 5% of the period at placement | WNS at least -56 ps | partition +0.1 ps; top -4.3 ps | slice-p7, top-p8 |
+| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition -1.2 ps in func and mbist (2 endpoints), +45.2 ps in shift; top -293.7 ps after repair at global route (lanes to the south row) | slice-s6, top-r2 |
+| hold at SS and FF | slack at least 0 | partition -2.8 ps at FF (3 scan inputs); top -19.7 ps after repair at global route | slice-s6, top-r2 |
+| within 5% of the period at placement | WNS at least -56 ps | partition +0.1 ps; top +5.1 ps | slice-p8, top-p11 |
 | sustained throughput | at least 4,000 results per kilocycle | 4,000 | bench-3 |
 | prune latency | at most 8 edges | every box checked at exactly edge 5 + k; worst 8 | bench-3 |
 | partition size | planned 21,000 cells | 17,397 synthesized at `FIFO_DEPTH` 13 | slice-p7 |
-| top size | planned 18,000 cells of its own | 27,901 placed | top-p8 |
-| SLVT share | at most 25% of cells | partition 0.1% placed; top 1.9% placed | slice-p7, top-p8 |
-| hold buffers | under 10% of cell area | partition not measured on this layout (7.7% on slice-r1); top not measured | - |
+| top size | planned 18,000 cells of its own | 27,495 placed, 31,412 after the tree and repair | top-p11, top-r2 |
+| SLVT share | at most 25% of cells | partition 0.1% placed; top 0.3% placed, 4.0% after repair at global route | slice-p8, top-p11, top-r2 |
+| hold buffers | under 10% of cell area | partition 6.6% routed; top 4.8% after repair at global route (flow report) | slice-r7, top-r2 |
 | partition utilization | 56% at the start | 55.8% at floorplan | slice-p7 |
-| channels between partitions | at most 10 um | 4.32 and 9.72 um | top-p8 |
-| top global route | no overflow | 3,656 after placement, 9,883 after the tree | top-g8, top-r1 |
-| static IR drop, partition share | at most 0.6% | 0.46% on the sustained workload; shift workload not measured | slice-s4 |
+| channels between partitions | at most 10 um | 4.32 and 9.72 um | top-p11 |
+| top global route | no overflow | 882 after placement, 189 after the tree | top-g12, top-r2 |
+| static IR drop, partition share | at most 0.6% | 0.47% on the sustained workload, 0.10% on the shift workload | slice-s6 |
 | static IR drop, top share | at most 1.8% | not run | - |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | bench-3 |
 | coverage | 90% of lines and branches | 100% and 100% | bench-3 |
-| sign-off in four modes, both levels | SIGNOFF PASS | partition: 26 checks pass, slack open; top not run | slice-s4, slice-s5 |
+| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF OPEN, 26 checks pass, slack open; top not run | slice-s7 |
 
 Every miss is listed in `signoff/pending` with its figure. SRAM timing and
 power rest on the kit's typical-only macro views and are estimates.
@@ -58,22 +60,29 @@ Closed: specification, plan and review table (R1 to R11, S1 to S3, P1, P2,
 L1 to L5, F1 to F5); full RTL of both levels with the partition's lane
 register; the reference model and the bench (11 runs); constraints for the
 four modes at both levels; the partition flow from synthesis to GDS and
-views; the top flow through the clock tree; the CI checks with coverage; the
-own checks (flat timing, targets, scan shift, four-state reset, BIST on
+views, with its shift-workload power and IR variant; the top flow through
+global route with little overflow; the CI checks with coverage; the own
+checks (flat timing, targets, scan shift, four-state reset, BIST on
 netlists, chain map) and `make signoff` and `make handoff`.
 
 Open, in the order we expect to work on them:
 
-- The top's global route: 3,656 overflow after placement, mostly in the
-  north strip, and 9,883 after the tree; its repair at global route did not
-  converge (run top-r1). Detailed routing, GDS, views and sign-off of the top
-  follow.
-- The partition's last slack misses, which the ECO stage should repair. Its
-  incremental route stopped twice on DRT-1231 and was switched off with
-  `ECO_REPAIR=0` (runs slice-r5, slice-r6).
+- The top's clock tree. After the tree the top registers spread over about
+  140 ps at FF (leaf nets with long wires and buffers on them, gated
+  branches), and global route moves it further. Hold repair at global route
+  then costs the lane paths to the south row their setup (-293.7 ps, run
+  top-r2). Repairing hold at any cost to setup instead left hold at
+  -140.6 ps and setup at -136 ps at global route (run top-r3).
+- Detailed routing of the top: the first route (from top-r2) came down from
+  15,767 to about 70 violations, nearly all shorts on M6 between top wires
+  and the partition edges in the column channel. GDS, views and sign-off of
+  the top follow.
+- The partition's last slack misses. Its ECO stage stops on DRT-1231, and
+  neither full rerouting nor rerouting the neighbours of changed cells ended
+  clean (runs slice-e1, slice-e2), so it runs with `ECO_REPAIR=0`.
 - Flat timing and the targets script on final databases, and the simulations
   on the final top netlist; they ran only on the placed top.
-- The shift-workload power and IR variant of both levels.
+- The shift-workload power and IR of the top.
 - RTL freeze.
 
 ## Outside the sign-off command
