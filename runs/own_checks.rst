@@ -62,3 +62,12 @@ The same simulations pass on the placed top (run top-p8) with the routed
 partition (run slice-r6): all 8 chains, the reset check and BIST with three
 injected faults. Flat timing and the targets script have not run on final
 databases, because the top has none.
+
+On the top after its tree and repair at global route (run top-r2, netlist
+written from that database) with the final partition (run slice-r7), the
+same simulations pass again: all 8 chains shift through at the lengths and
+polarities of the regenerated chain map (2,387 to 2,392 flops, 9,632 shift
+cycles of 5 ns), the 19 control outputs are known from cycle 8 after reset,
+and BIST of the 16 macros passes clean and gives the masks 0249, f492 and
+0924 with the three injected faults. That netlist is not the final one: the
+top's detailed route had not finished.
