@@ -68,3 +68,37 @@ with routed views that path reads +79.5 ps.
 Of the 882 left in top-g12, about 510 lie in three M7 columns over the south
 row with one wire over capacity along the whole partition height, next to a
 strap. The detailed router has room to move such a wire by a track.
+
+Clock tree and repair (runs top-r2 and top-r3)
+----------------------------------------------
+
+With the congestion gone, the clock tree became the limit. After the tree
+the top registers spread from 321 to 462 ps at FF (mean of early and late
+arrival), against 155 ps of tree inside the partitions. Some leaves drive
+far sinks through buffers that electrical repair put on the clock net:
+
+.. code-block:: text
+
+   clkbuf_5_23__f_clk_regs/Y   349.0
+   wire12709/Y (BUFx12f)       372.0
+   wire12708/Y (BUFx16f)       416.2
+   clkbuf_leaf_148_clk_regs/Y  491.1   74.8 ps on its own wire
+   u_prune/valid_q[3]/CLK      491.3   hold -97.8 ps from a flop clocked at 325.4
+
+The hand balancing of the partitions and ``axi_clk`` estimates a buffer
+count from the first buffer's step, and overshot: ``slice_clk[2]`` went from
+528.3 to 611.5 ps against a target of 570.2 ps, and ``axi_domain_clk`` took
+21 buffers to go from 130.0 to 636.4 ps against 594.1 ps.
+
+In top-r2 hold repair after the tree stopped at 50 buffers with 1,427
+endpoints still failing (RSZ-0064), because it refuses a driver that has a
+setup miss on any load. Repair at global route then ran 25 minutes and left
+setup at -293.7 ps on lane bits to the south row, hold at -19.7 ps, and 87
+slew misses. In top-r3 hold repair was allowed to cost setup: after the
+tree hold was met (+6.9 ps, 1,947 buffers) but setup fell to -75.3 ps, and
+at global route hold came back at -140.6 ps on 1,214 endpoints, because the
+routed clock wires moved the arrivals again. That run was stopped and the
+change dropped; top-r2 went on to detailed routing.
+
+The next step is the tree itself: leaves held to a short reach, no repair
+buffers on clock nets, and a balancing that measures after each buffer.
