@@ -10,16 +10,16 @@ macros each) under a top level (`hrm_top`) that holds the lane distributor,
 the launch table with four destination banks, the record writer, the
 AXI4-Lite registers and the test and BIST control.
 
-![placed hrm_top: four partitions in a 2x2 array, top logic in the strips](runs/hrm_top_place.png)
+![routed hrm_top: four partitions in a 2x2 array, top logic in the strips](runs/hrm_top_route.png)
 
 The block is **not signed off**. Both levels are synthesized at full size and
 placed on the designed floorplan within 5% of the period at SS. The
 partition is routed to GDS, and its sign-off run (`SIGNOFF OPEN`) leaves only
-slack open, by 1.2 ps of setup and 2.8 ps of hold. The top now routes
-globally with little overflow and has been taken into detailed routing, but
-its clock tree leaves setup and hold misses of tens to hundreds of ps, and
-the top's sign-off run and the checks that need its final netlist have not
-run to the end.
+slack open, by 1.2 ps of setup and 2.8 ps of hold. The top is routed to
+GDS for the first time (29 router faults left) and its first sign-off run
+fails: its clock tree leaves setup and hold misses of hundreds of ps, and
+routing, IR (1.834% against 1.8%), LVS and equivalence have findings listed
+in `signoff/pending` (run top-s1).
 
 RTL freeze is not declared yet, because the top's timing may still call for
 RTL changes. The floorplan uses a die of 224.208 x 262.44 um (58,841 um²),
@@ -46,10 +46,10 @@ of commit 611d05e.
 | channels between partitions | at most 10 um | 4.32 and 9.72 um | top-p11 |
 | top global route | no overflow | 882 after placement, 189 after the tree | top-g12, top-r2 |
 | static IR drop, partition share | at most 0.6% | 0.47% on the sustained workload, 0.10% on the shift workload | slice-s6 |
-| static IR drop, top share | at most 1.8% | not run | - |
+| static IR drop, top share | at most 1.8% | 1.834% on VSS, sustained workload; 0.55% shift | top-s1 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | bench-3 |
 | coverage | 90% of lines and branches | 100% and 100% | bench-3 |
-| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF OPEN, 26 checks pass, slack open; top not run | slice-s7 |
+| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF OPEN, 26 checks pass, slack open; top: SIGNOFF FAIL, 18 checks pass | slice-s7, top-s1 |
 
 Every miss is listed in `signoff/pending` with its figure. SRAM timing and
 power rest on the kit's typical-only macro views and are estimates.
