@@ -71,3 +71,10 @@ cycles of 5 ns), the 19 control outputs are known from cycle 8 after reset,
 and BIST of the 16 macros passes clean and gives the masks 0249, f492 and
 0924 with the three injected faults. That netlist is not the final one: the
 top's detailed route had not finished.
+
+On the final databases of both levels (runs top-r2 routed and slice-r7) the
+reset check passes (19 control outputs known from cycle 8) and BIST of the 16
+macros passes clean and with the three injected faults. Flat timing ran
+there too, in 8 sessions over 115,152 cells with every net annotated, and
+failed all 8: func setup -289.2 ps at SS on lanes to the south row, and hold
+-388.5 ps at SS in shift and capture from the skew of the top's clock tree.
