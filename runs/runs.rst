@@ -94,7 +94,7 @@ top-g11     e0dd4bf  global route  -364.2   -35.1    -       1,580    -      lan
 top-g12     203772d  global route  -119.8   -9.9     -       882      -      M7 keeps all its tracks
 top-r2      203772d  tree, GR      -293.7   -4.5     -19.7   189      -      tree -21.5 ps, hold -97.8 ps (repair stopped at 50 buffers); GR repair 25 min
 top-r2      c354cad  routed, final -244.3   -20.4    -26.0   -        29     -          first routed top: 15,767 to 29 violations in 64 iterations (M6 shorts at the partition edges); 31,412 cells; 193 slew misses
-top-s1      667586f  sign-off run  -337.6   -        -471.3  -        29     4,021 um2  first top sign-off: SIGNOFF FAIL, 18 pass; IR 1.834% VSS; power 27.1 mW; shift variant 7.51 mW, IR 0.55%
+top-s1      667586f  sign-off run  -337.6   -        -471.3  -        29     4,021 um2  first top sign-off: SIGNOFF FAIL, 18 pass; IR 1.834% VSS; power 27.1 mW; shift variant 7.51 mW, IR 0.55%; drc 16 M6 bends
 top-r3      -        tree, GR      -136.0   -84.9    -113.2  374      -      hold repair allowed to cost setup: tree -75.3 ps, +6.9 ps hold (1,947 buffers); at GR hold -140.6 ps on 1,214 endpoints; stopped, dropped
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
