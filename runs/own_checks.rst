@@ -73,6 +73,7 @@ and BIST of the 16 macros passes clean and gives the masks 0249, f492 and
 top's detailed route had not finished.
 
 On the final databases of both levels (runs top-r2 routed and slice-r7) the
+scan shift passes through all 8 chains (9,632 shift cycles of 5 ns), the
 reset check passes (19 control outputs known from cycle 8) and BIST of the 16
 macros passes clean and with the three injected faults. Flat timing ran
 there too, in 8 sessions over 115,152 cells with every net annotated, and
