@@ -74,15 +74,19 @@ Open, in the order we expect to work on them:
   top-r2). Repairing hold at any cost to setup instead left hold at
   -140.6 ps and setup at -136 ps at global route (run top-r3).
 - Detailed routing of the top: the first route (from top-r2) came down from
-  15,767 to about 70 violations, nearly all shorts on M6 between top wires
-  and the partition edges in the column channel. GDS, views and sign-off of
-  the top follow.
+  15,767 to 29 violations, shorts and spacing faults on M6 between top wires
+  and the partition edges in the column channel.
 - The partition's last slack misses. Its ECO stage stops on DRT-1231, and
   neither full rerouting nor rerouting the neighbours of changed cells ended
   clean (runs slice-e1, slice-e2), so it runs with `ECO_REPAIR=0`.
-- Flat timing and the targets script on final databases, and the simulations
-  on the final top netlist; they ran only on the placed top.
-- The shift-workload power and IR of the top.
+- Flat timing on the final databases fails in all 8 sessions (func setup
+  -289.2 ps, shift and capture hold -388.5 ps at SS), for the same two
+  causes. The targets script (25 rows), the scan shift, reset and BIST
+  simulations pass on the final netlists.
+- The top's routing faults at the partition edges, its IR drop on VSS
+  (1.834% against 1.8%), the LVS and DRC mismatch of the merged partition
+  cell, and the equivalence findings on the partition scan inputs (run
+  top-s1).
 - RTL freeze.
 
 ## Outside the sign-off command
