@@ -28,7 +28,7 @@ TOP_STAGE = env time -f '$(2): %e s, %M kB peak' \
 TOP_RTL := rtl/hrm_pkg.sv $(wildcard rtl/hrm_top*.sv) rtl/hrm_ram_256x32.sv rtl/hrm_mbist_march.sv \
 	rtl/hrm_clock_gate.sv rtl/hrm_clock_mux.sv rtl/hrm_reset_sync.sv
 TOP_VIEWS := $(SLICE_VIEWS)/hrm_slice.lef $(SLICE_VIEWS)/hrm_slice_slow.lib $(SLICE_VIEWS)/hrm_slice_fast.lib
-TOP_SETUP := flow/scripts/setup.tcl flow/common.mk $(TOP_CONFIG) $(TOP_VIEWS)
+TOP_SETUP := flow/scripts/setup.tcl flow/common.mk $(TOP_CONFIG) flow/hrm_top/layer_rc.tcl $(TOP_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-groute top-image top-early check-floorplan clean-top \
 	top-cts top-groute-repair top-route top-eco top-final top-gds top-views top-route-image top-signoff \
@@ -86,7 +86,7 @@ $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_place.odb flow/scripts/groute_top.tcl 
 
 # CLOCK TREE AND ROUTING
 # These stages load the slow and the fast corner together.
-TOP_BACK_END := flow/scripts/setup_corners.tcl flow/common.mk $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS)
+TOP_BACK_END := flow/scripts/setup_corners.tcl flow/common.mk $(TOP_CONFIG) flow/hrm_top/layer_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb flow/scripts/cts_top.tcl $(TOP_BACK_END)
 	$(call TOP_STAGE,flow/scripts/cts_top.tcl,6_1_cts,6)
@@ -112,9 +112,12 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb flow/scripts/final.tcl $(TOP_
 	$(call TOP_STAGE,flow/scripts/cell_report.tcl,6_final_cells,4) STAGE_DB=6_final.odb
 
 # The kit's cell layouts and the partition GDS are merged with the DEF. The
-# fake SRAMs have no layout and stay empty.
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(SLICE_GDS) flow/scripts/wire_ends.py
+# fake SRAMs have no layout and stay empty. The merge adds the partition's
+# cells to top cells of the same name, so the partition's own drawing of each
+# shared cell is restored afterwards to keep it as in its library.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(SLICE_GDS) flow/scripts/partition_cells.py flow/scripts/wire_ends.py
 	env time -f '6_gds: %e s, %M kB peak' $(TOP_ORFS) do-gds
+	klayout -zz -r flow/scripts/partition_cells.py -rd gds=$@ -rd partition=$(SLICE_GDS)
 	klayout -zz -r flow/scripts/wire_ends.py -rd gds=$@
 
 top-route-image: $(TOP_BUILD)/6_final.odb

@@ -27,6 +27,7 @@ gds = "build/hrm_top/6_final.gds"
 name = "hrm_slice"
 lef = "$slice_views/hrm_slice.lef"
 gds = "build/hrm_slice/6_final.gds"
+report = "build/hrm_slice/signoff/report.json"
 lib = { slow = "$slice_views/hrm_slice_slow.lib", fast = "$slice_views/hrm_slice_fast.lib", typical = "$slice_views/hrm_slice_typical.lib" }
 
 [[macro]]
@@ -120,7 +121,7 @@ reason = "tester pin, synchronized by two flops in the core domain"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "chains and their lockup latches are stitched after placement"
+reason = "scan flops, chains and lockup latches go in on the power-grid database, before placement, and the chains run on through the four partitions"
 
 # POWER
 [power]
@@ -139,3 +140,13 @@ reason = "each top chain segment ends in a lockup latch on its own clock, open w
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "AXI protection bits are ignored, and CTRL stores only bit 0 of the write data"
+
+[[allow]]
+what = "constant_output"
+names = ["prune_ray[0]", "prune_ray[1]", "prune_ray[10]", "prune_ray[11]", "prune_ray[20]", "prune_ray[21]", "prune_ray[30]", "prune_ray[31]"]
+reason = "ray bits [1:0] of each answer are the number of the slice that gives it"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers only OKAY or SLVERR, both with bit 0 low"

@@ -37,3 +37,6 @@ export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTE LAYERS
 export FASTROUTE_TCL = $(dir $(DESIGN_CONFIG))fastroute.tcl
+
+# WIRE PARASITICS
+export LAYER_RC_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl

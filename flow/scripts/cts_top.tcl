@@ -30,44 +30,49 @@ proc center {box} {
 }
 
 # CLOCK MUXES
-# The placer leaves the clock muxes beside the scan clock ports in the east,
-# and the partition clk pins were then 330 to 360 ps from core_clk at the
-# slow corner, with a tree built for the five mux inputs. Each
-# partition's mux goes next to its clk pin, on the pin's side, and each top
-# mux next to its functional clock port. Scan clocks then take the long wire,
-# at their 5 ns period.
+# Every clock mux stands at one root where the row and column channels
+# cross, so that the functional clocks and the scan clocks each reach all
+# six muxes together. Whatever balances the trees then comes after the
+# muxes and holds in every mode. In the first routed top the partition muxes
+# stood at their clk pins and the axi_clk balance sat after its mux while
+# the core_clk tree had its first levels before the mux, so in shift and
+# capture scan_clk0 reached the axi_clk registers 0.5 ns after the core_clk
+# registers.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set north_row [[$block findInst u_slice0] getBBox]
+set south_row [[$block findInst u_slice3] getBBox]
+set root_x [expr {([$north_row xMax] + [$south_row xMin]) / 2}]
+set root_y [expr {([$north_row yMin] + [$south_row yMax]) / 2}]
+set mux_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "hrm_slice"} {
-    continue
+  if {[string match *clock_mux/* [$inst getName]]} {
+    lappend mux_cells $inst
   }
-  set pin [$inst findITerm clk]
-  set mux [[[$pin getNet] getFirstOutput] getInst]
-  lassign [center [$pin getBBox]] x y
-  set box [$inst getBBox]
-  if {$y > ([$box yMin] + [$box yMax]) / 2} {
-    set y [expr {[$box yMax] + $row_height}]
-  } else {
-    set y [expr {[$box yMin] - 2 * $row_height}]
-  }
-  $mux setLocation $x $y
 }
-set core_left [expr {[[$block getCoreArea] xMin] + 2 * $row_height}]
-foreach {port mux} [list core_clk [[$top_clock getFirstOutput] getInst] axi_clk $axi_mux] {
-  lassign [center [[$block findBTerm $port] getBBox]] x y
-  $mux setLocation $core_left $y
+set offset [expr {-[llength $mux_cells] / 2}]
+foreach inst $mux_cells {
+  $inst setLocation $root_x [expr {$root_y + $offset * $row_height}]
+  incr offset
 }
+puts "clock: [llength $mux_cells] mux cells at the root"
 detailed_placement
 estimate_parasitics -placement
 
 # CLOCK TREE
 # The tree builder stops at each clock mux. The partition clock nets have one
-# sink each and are left unbuffered here, to be balanced below.
+# sink each and are left unbuffered here, to be balanced below. Levels are
+# balanced across the clock gates, because the gated prune registers came
+# 111 ps after the mean in the first routed top, twice the port skew allowed.
+# Leaf clusters are kept small for the clock slew of 60 ps at the typical
+# corner, which long leaf nets missed at up to 152 ps.
 set clock_buffer BUFx12_ASAP7_75t_$vt
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list [list $clock_buffer] \
   -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 \
+  -balance_levels \
   -repair_clock_nets
 
 # BANKS ON THE REGISTER TREE
@@ -195,37 +200,51 @@ report_balance 6_1_cts_before
 
 # Delay buffers go on a clock net next to its driver. The first one is
 # measured, and the rest of the gap is filled with as many more as that step
-# gives. The net keeps its name and its loads.
+# gives, rounded down, in up to four rounds. A first buffer on a weak driver
+# with a long wire can speed the net up, and the next round then measures
+# again. The net keeps its name and its loads.
 set delay_master BUFx4_ASAP7_75t_$vt
 set delay_count 0
-proc delay_net {net} {
+proc delay_net {net {master ""}} {
   global delay_master delay_count
+  if {$master eq ""} {
+    set master $delay_master
+  }
   lassign [center [[[$net getFirstOutput] getInst] getBBox]] x y
-  insert_buffer -buffer_cell $delay_master -net [get_nets [$net getName]] \
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clock_delay -net_name clock_delay
   incr delay_count
 }
 
+# Delay buffers are stacked on their driver when inserted, so every count is
+# taken after legalization, which moves them by a few microns.
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc delay_toward {net measure target} {
-  set before [{*}$measure]
-  if {$target - $before < 10.0} {
-    return
-  }
-  delay_net $net
-  estimate_parasitics -placement
-  set after [{*}$measure]
-  set step [expr {$after - $before}]
-  if {$step <= 0} {
-    error "a delay buffer on [$net getName] gave $step ps"
-  }
-  set count [expr {int(round(($target - $after) / $step))}]
-  for {set index 0} {$index < $count} {incr index} {
+  set start [{*}$measure]
+  set now $start
+  set added 0
+  for {set round 0} {$round < 4 && $target - $now >= 10.0} {incr round} {
     delay_net $net
+    incr added
+    settle
+    set after [{*}$measure]
+    set step [expr {$after - $now}]
+    if {$step > 2.0} {
+      set count [expr {int(floor(($target - $after) / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_net $net
+      }
+      incr added $count
+      settle
+    }
+    set now [{*}$measure]
   }
-  estimate_parasitics -placement
-  puts [format "clock: %s %.1f to %.1f ps against %.1f ps, %d buffers of %.1f ps" [$net getName] $before \
-    [{*}$measure] $target [expr {$count + 1}] $step]
+  puts [format "clock: %s %.1f to %.1f ps against %.1f ps, %d buffers" [$net getName] $start $now $target $added]
 }
 
 proc slice_arrival {slice} {
@@ -236,6 +255,64 @@ proc slice_clock_net {slice} {
   global block
   return [[[$block findInst $slice] findITerm clk] getNet]
 }
+
+# LEAF BALANCE
+# The tree builder left the top registers spread over 152 ps at the slow
+# corner (u_writer from 493 ps, u_warps to 641 ps), against a port skew of
+# 55.6 ps either side of the mean. Every leaf net whose registers come early
+# gets delay buffers at its driver, up to the 95th percentile of the core_clk
+# register arrivals, in two rounds. The last buffer drives the leaf, so it
+# is a tree buffer. The axi_clk tree is short and is delayed at its root.
+proc leaf_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times core_clk slow]} {
+      dict lappend found [[$iterm getNet] getId] [sta::time_sta_ui [dict get $times core_clk slow]]
+    }
+  }
+  return $found
+}
+
+proc leaf_gaps {target} {
+  set gaps {}
+  dict for {net times} [leaf_arrivals] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$target - $mean >= 12.0} {
+      dict set gaps $net [expr {$target - $mean}]
+    }
+  }
+  return $gaps
+}
+
+set all_arrivals [lsort -real [concat {*}[dict values [leaf_arrivals]]]]
+set leaf_target [lindex $all_arrivals [expr {int(0.95 * ([llength $all_arrivals] - 1))}]]
+puts [format "clock: top registers %.1f to %.1f ps, leaf target %.1f ps" \
+  [lindex $all_arrivals 0] [lindex $all_arrivals end] $leaf_target]
+set gaps [leaf_gaps $leaf_target]
+set leaf_step 20.0
+set leaf_buffers 0
+foreach round {1 2} {
+  dict for {id gap} $gaps {
+    set count [expr {int(round($gap / $leaf_step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_net [odb::dbNet_getNet $block $id] $clock_buffer
+    }
+    incr leaf_buffers $count
+  }
+  settle
+  set gaps [leaf_gaps $leaf_target]
+  puts "clock: leaf round $round, $leaf_buffers delay buffers, [dict size $gaps] leaves still early"
+}
+set all_arrivals [lsort -real [concat {*}[dict values [leaf_arrivals]]]]
+puts [format "clock: top registers %.1f to %.1f ps after the leaf balance" \
+  [lindex $all_arrivals 0] [lindex $all_arrivals end]]
+report_balance 6_1_cts_leaves
 
 # The partitions are first brought to the latest of them, and the core_clk
 # tree to the partitions. Should the core_clk registers come later still, the
@@ -263,6 +340,17 @@ estimate_parasitics -placement
 report_stage 6_1_cts_tree
 
 # TIMING REPAIR
+# Repair leaves the balanced tree alone. In the first routed top it put
+# wire buffers on leaf nets and on partition clock nets after the balance.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+puts "clock: $clock_nets clock nets held from repair"
+
 # SLVT is kept for setup repair, so that the cap of a quarter of the cells
 # is spent where it buys slack.
 set slvt [get_lib_cells *_ASAP7_75t_SL]

@@ -15,10 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMPS
 # Each rail has its bumps on a 50 um grid, the two rails offset by half a pitch
-# in x and y. Positions count from the die origin.
+# in x and y. Positions count from the die origin. In x the grid is set a
+# quarter pitch in, so that no edge lies more than 37.5 um from a bump of
+# either rail. With VSS bumps 50 um in from the west edge, the dense west
+# column dropped 1.834% on VSS, over the top's share of 1.8%.
 set bump_pitch 50.0
-set bump_offset(VDD) 25.0
-set bump_offset(VSS) 50.0
+set bump_offset_x(VDD) 12.5
+set bump_offset_x(VSS) 37.5
+set bump_offset_y(VDD) 25.0
+set bump_offset_y(VSS) 50.0
 set pad_size 16.0
 
 # STANDARD CELL STRIPS, M1 TO M6
@@ -39,7 +44,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {5.0 - 1.6}] -pitch
 set strap_width 1.6
 foreach net {VDD VSS} {
   foreach shift {-6.0 0.0 6.0} {
-    set centre [expr {$bump_offset($net) + $shift}]
+    set centre [expr {$bump_offset_x($net) + $shift}]
     add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
       -offset [expr {$centre - $core_margin}]
   }
@@ -82,8 +87,8 @@ foreach net {VDD VSS} {
       }
     }
   }
-  for {set bump_x $bump_offset($net)} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-    for {set bump_y $bump_offset($net)} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+  for {set bump_x $bump_offset_x($net)} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y $bump_offset_y($net)} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
       foreach strap $straps {
         lassign $strap x_min x_max y_min y_max
         set x [expr {($x_min + $x_max) / 2}]
@@ -109,6 +114,31 @@ close $sources
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
+}
+
+# PARTITION EDGES
+# The partition views leave a strip of about 0.4 um free along each edge,
+# where the first top route put M6 wires against the partition supply straps
+# and left 29 shorts and spacing faults. The lower six layers are closed over
+# each partition and 0.3 um beyond its three edges without pins.
+set edge_keepout 0.3
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] / double($dbu) - $edge_keepout}]
+  set x_max [expr {[$box xMax] / double($dbu) + $edge_keepout}]
+  set y_min [expr {[$box yMin] / double($dbu)}]
+  set y_max [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set y_max [expr {$y_max + $edge_keepout}]
+  } else {
+    set y_min [expr {$y_min - $edge_keepout}]
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+      [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+  }
 }
 
 write_db $::env(RESULTS_DIR)/3_pdn.odb

@@ -22,6 +22,9 @@ proc set_flow_parasitics {} {
   # Clock wires take M5, where the tree is routed, in place of the
   # platform's estimate of 51 ohm/um.
   set_wire_rc -clock -layer M5
+  if {[info exists ::env(LAYER_RC_TCL)]} {
+    source $::env(LAYER_RC_TCL)
+  }
 }
 
 proc set_flow_dont_use {} {

@@ -25,6 +25,9 @@ proc read_checked_sdc {path} {
 proc set_flow_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {[info exists ::env(LAYER_RC_TCL)]} {
+    source $::env(LAYER_RC_TCL)
+  }
 }
 
 proc set_flow_dont_use {} {
