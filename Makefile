@@ -6,6 +6,16 @@ export NUM_CORES
 
 all: top-place
 
+# The shift-workload variant of a sign-off run: power and IR from the scan
+# shift window of the bench.
+SHIFT_WORKLOAD := -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+
+# The repair stage on the routed database stops on DRT-1231 in its
+# incremental route, and its fallbacks did not route clean (runs slice-e1 and
+# slice-e2), so both levels pass their routed database on unchanged. The
+# misses it would take stand in signoff/pending.
+export ECO_REPAIR ?= 0
+
 include flow/stamps.mk
 include flow/hrm_slice.mk
 include flow/hrm_top.mk
@@ -53,7 +63,7 @@ SIGNOFF_STATUS := build/signoff_status.txt
 signoff:
 	$(MAKE) handoff
 	rm -f $(SIGNOFF_STATUS)
-	for step in slice-signoff top-signoff flat-timing targets checks-sim; do \
+	for step in slice-signoff slice-signoff-shift top-signoff top-signoff-shift flat-timing targets checks-sim; do \
 	  if $(MAKE) $$step; then echo "$$step pass"; else echo "$$step FAIL"; fi >> $(SIGNOFF_STATUS); \
 	done
 	cat $(SIGNOFF_STATUS)

@@ -41,8 +41,11 @@ been run yet. Bench runs name the run record in which they passed
      - Each slot has hit and instance-set flags that a launch clears. While
        they are clear, the compare uses +inf, a hit records instance 0 and a
        ray done builds a miss record without reading the payload.
-     - ``+test=bist`` and ``+test=resets``, bench-2; the four-state reset
-       check, planned
+     - ``+test=bist`` and ``+test=resets``, bench-2, and again on the final
+       netlists of both levels from three initial register states (runs
+       slice-s7 and top-s1); the four-state reset check on both final
+       netlists, in which the 19 control outputs are known from cycle 8
+       (runs/own_checks.rst)
    * - R3
      - high
      - Registered readies were still high at the first edge after a reset was
@@ -53,7 +56,8 @@ been run yet. Bench runs name the run record in which they passed
      - Readies and valids are gated by the domain's synchronized reset, the
        same one its logic uses. The AXI readies are also gated by the core
        reset. Each clock-gate enable includes the reset.
-     - ``+test=resets`` with handshake monitors, bench-2
+     - ``+test=resets`` with handshake monitors, bench-2, and on the final
+       netlists of both levels (runs slice-s7 and top-s1)
    * - R4
      - high
      - A launch to an active ray wrote the destination bank and the warp count

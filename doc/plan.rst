@@ -385,6 +385,15 @@ The top places one clock mux (``hrm_clock_mux``) in front of each partition's
 for ``u_sliceN`` while it is 1. The top's ``core_clk`` flops have a mux to
 ``scan_clk0``, and its ``axi_clk`` flops have a separate mux to ``scan_clk0``.
 
+All six muxes are placed together where the row and column channels cross,
+and every buffer that balances the trees comes after them. The functional
+clocks then reach the six muxes together, and so do the scan clocks, which
+keeps the balance of the functional mode in shift and capture. The top tree
+is balanced at its leaves, and the partition clock nets and the ``axi_clk``
+tree are delayed to meet its mean arrival, with the partition tree taken
+from the partition's timing view (the midpoint of its shortest and longest
+clock path).
+
 ============ =========== =================== ============================ ============================
 mode         test_mode   scan_en             partition clocks             top clocks
 ============ =========== =================== ============================ ============================
@@ -542,9 +551,14 @@ Top
   prune registers. A lane bit runs across the strip to the pins of
   ``u_slice0`` and ``u_slice1``, and from each drops on M7 over both rows to
   the matching pin of ``u_slice2`` or ``u_slice3``, with one repeater in the
-  row channel straight above that pin.
+  row channel straight above that pin. Each repeater is fed from a buffer at
+  the strip edge in the same column, so that both wires run straight on M7.
 - Row channel: only repeaters, one for each partition pin that a net reaches
-  across the channel.
+  across the channel. Nets in the west column and east strip cross no
+  partition and have none.
+- Partition edges: the top keeps M1 to M6 0.3 um clear of each partition
+  edge without pins, because the partition views leave about 0.4 um free
+  there and the first top route shorted M6 wires to the partition straps.
 - South strip: the record writer and the fan-out to the register-bank pins,
   with the warp counts at its west end.
 - West column: the four destination banks stacked with their pins facing
@@ -611,7 +625,9 @@ Layers and supply
 
 Partitions route M1 to M6 with their supply pins on M6. The top routes
 signals up to M7 and carries power on M7 straps, M8 and M9. The bumps of each
-rail sit on a 50 um pitch and feed M9.
+rail sit on a 50 um pitch and feed M9. In x the VDD bumps start 12.5 um and
+the VSS bumps 37.5 um from the die origin, so that no edge lies more than
+37.5 um from a bump of either rail. In y they start at 25 and 50 um.
 
 Power and IR budget
 -------------------

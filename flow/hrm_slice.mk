@@ -32,7 +32,7 @@ SLICE_SETUP := flow/scripts/setup.tcl flow/common.mk $(SLICE_CONFIG)
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-report \
 	slice-abstract slice-check slice-early slice-image ci-slice clean-slice \
-	slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-route-image slice-signoff \
+	slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-route-image slice-signoff slice-signoff-shift \
 	slice-abstract-placed
 
 slice-synth: $(SLICE_BUILD)/1_synth.odb
@@ -111,6 +111,9 @@ slice-route-image: $(SLICE_BUILD)/6_final.odb
 
 slice-signoff: $(SLICE_BUILD)/6_final.gds
 	signoff run signoff/hrm_slice.toml --out $(SLICE_BUILD)/signoff -j 8
+
+slice-signoff-shift: $(SLICE_BUILD)/6_final.gds
+	signoff run signoff/hrm_slice.toml --out $(SLICE_BUILD)/signoff-shift -j 8 $(SHIFT_WORKLOAD)
 
 # ABSTRACT VIEWS
 # The views come from the routed slice, so that the top sees its real clock

@@ -31,7 +31,7 @@ TOP_VIEWS := $(SLICE_VIEWS)/hrm_slice.lef $(SLICE_VIEWS)/hrm_slice_slow.lib $(SL
 TOP_SETUP := flow/scripts/setup.tcl flow/common.mk $(TOP_CONFIG) flow/hrm_top/layer_rc.tcl $(TOP_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-groute top-image top-early check-floorplan clean-top \
-	top-cts top-groute-repair top-route top-eco top-final top-gds top-views top-route-image top-signoff \
+	top-cts top-groute-repair top-route top-eco top-final top-gds top-views top-route-image top-signoff top-signoff-shift \
 	top-power-sources
 
 top-synth: $(TOP_BUILD)/1_synth.odb
@@ -97,7 +97,7 @@ $(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_1_cts.odb flow/scripts/groute_repair
 	$(call TOP_STAGE,flow/scripts/cell_report.tcl,6_2_cells,4) STAGE_DB=6_2_groute.odb
 
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route.tcl $(TOP_BACK_END)
-	$(call TOP_STAGE,flow/scripts/route.tcl,6_3_route,6)
+	$(call TOP_STAGE,flow/scripts/route.tcl,6_3_route,12)
 
 # ECO ROUND
 # As in the partition, the last setup and hold misses of the routed database
@@ -131,6 +131,9 @@ top-power-sources: $(TOP_BUILD)/3_pdn.odb
 
 top-signoff: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/hrm_top.toml --out $(TOP_BUILD)/signoff -j 8
+
+top-signoff-shift: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/hrm_top.toml --out $(TOP_BUILD)/signoff-shift -j 8 $(SHIFT_WORKLOAD)
 
 # HAND-OFF VIEWS
 # One session a corner, as for the partition.

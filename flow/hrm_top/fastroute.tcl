@@ -13,7 +13,3 @@ set_global_routing_layer_adjustment M8 1.0
 # so it keeps all of its tracks. With 10% held back, lane bits to the south
 # row took detours of up to 300 um around full columns (run top-g11).
 set_global_routing_layer_adjustment M7 0.0
-
-# The clock tree is balanced on M5 wire values, so its nets are routed on M4
-# and above, away from the resistive lower layers.
-set_routing_layers -clock M4-M7
