@@ -64,26 +64,19 @@ estimate_parasitics -placement
 # A net that crosses the row channel gets a repeater there for each
 # partition pin that it feeds on the far side, straight above or below that
 # pin, so that the wire runs on M7 without turning. Other far loads share one
-# repeater in line with them. Loads in the west column and the east strip
-# cross no partition and get none, since repeaters there added two buffers
-# to launch and reset paths that run down the west column. The resizer would drop its own repeaters over
+# repeater in line with them. The resizer would drop its own repeaters over
 # the partitions, up to 50 um from the nearest row. Clock nets are left to
-# the tree.
+# the tree. A repeater drives about 100 um of M7, so it starts at BUFx4.
 #
-# Each repeater is fed from a second buffer at the edge of the driver's
-# strip, in the same column. In the first routed top a repair buffer that
-# fed two repeaters 96 um apart was joined to them through the channel, and
-# their inputs saw up to 0.93 ns of slew. Both buffers drive about 100 um of
-# M7, so they start at BUFx4.
+# Loads in the west column and the east strip cross no partition and get no
+# repeater, since repeaters there put two extra buffers on launch and reset
+# paths that run down the west column.
 set channel_bottom [[[$block findInst u_slice2] getBBox] yMax]
 set channel_top [[[$block findInst u_slice0] getBBox] yMin]
 set channel_y [expr {($channel_bottom + $channel_top) / 2}]
 set array_left [[[$block findInst u_slice0] getBBox] xMin]
 set array_right [[[$block findInst u_slice1] getBBox] xMax]
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
-set strip_inset [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-set north_edge [expr {$channel_top + [[[$block findInst u_slice0] getBBox] getDY] + $strip_inset}]
-set south_edge [expr {$channel_bottom - [[[$block findInst u_slice2] getBBox] getDY] - 2 * $strip_inset}]
 set repeaters 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -141,25 +134,18 @@ foreach net [$block getNets] {
   if {[llength $cells]} {
     lappend groups [list [expr {$x_sum / [llength $cells]}] $cells]
   }
-  set near_y [expr {$driver_y >= $channel_top ? $north_edge : $south_edge}]
   foreach group $groups {
     lassign $group x far
     set repeater [odb::dbInst_create $block $repeater_master channel_repeater_$repeaters]
-    set feed [odb::dbInst_create $block $repeater_master channel_feed_$repeaters]
     set far_net [odb::dbNet_create $block channel_net_$repeaters]
-    set feed_net [odb::dbNet_create $block channel_feed_net_$repeaters]
     foreach term $far {
       $term disconnect
       $term connect $far_net
     }
-    [$feed findITerm A] connect $net
-    [$feed findITerm Y] connect $feed_net
-    [$repeater findITerm A] connect $feed_net
+    [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $far_net
     $repeater setLocation $x $channel_y
     $repeater setPlacementStatus PLACED
-    $feed setLocation $x $near_y
-    $feed setPlacementStatus PLACED
     incr repeaters
   }
 }

@@ -21,9 +21,12 @@ fails: its clock tree leaves setup and hold misses of hundreds of ps, and
 routing, IR (1.834% against 1.8%), LVS and equivalence have findings listed
 in `signoff/pending` (run top-s1).
 
-RTL freeze is not declared yet, because the top's timing may still call for
-RTL changes. The floorplan uses a die of 224.208 x 262.44 um (58,841 um²),
-derived in the plan from partitions of 91.584 x 98.28 um.
+The RTL is frozen at commit 611d05e. The top's remaining misses are in its
+clock tree, repeaters and routing, and none of the runs since that commit
+has called for an RTL change. Later RTL changes need a reason from a report,
+a review finding or a failing test. The floorplan uses a die of
+224.208 x 262.44 um (die_area 58,841 um²), derived in the plan from
+partitions of 91.584 x 98.28 um at 56% and the strips around them.
 
 ## Targets and results
 
@@ -87,7 +90,6 @@ Open, in the order we expect to work on them:
   (1.834% against 1.8%), the LVS and DRC mismatch of the merged partition
   cell, and the equivalence findings on the partition scan inputs (run
   top-s1).
-- RTL freeze.
 
 ## Outside the sign-off command
 
