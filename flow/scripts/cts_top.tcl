@@ -25,9 +25,7 @@ foreach iterm $bank_clocks {
 set axi_mux [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
 set axi_root [[$axi_mux findITerm Y] getNet]
 
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # CLOCK MUXES
 # Every clock mux stands at one root where the row and column channels
@@ -133,185 +131,23 @@ global_connect
 estimate_parasitics -placement
 
 # PARTITION INSERTION DELAY
-# A partition's registers are clocked through its own tree, which its views
-# give as the clock-tree path of the clk pin (min and max over its registers).
-# The top registers are to meet them at the midpoint of that range. The top
-# trees are delayed at their roots until they do, and the earlier partitions
-# are delayed at their clk pins to meet the latest one. Only the slow corner
-# is balanced, because cell delays at the two corners scale alike.
-proc view_tree_delay {corner} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *hrm_slice_*.lib $lib]} {
-      set stream [open $lib]
-      set text [read $stream]
-      close $stream
-      set delays {}
-      foreach side {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $side]
-        if {![regexp $pattern $text -> delay]} {
-          error "$lib has no ${side}_clock_tree_path on its clock pin"
-        }
-        lappend delays $delay
-      }
-      return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
-    }
-  }
-  error "no partition view among the $corner libraries"
-}
-
-proc pin_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  return [sta::time_sta_ui [dict get $times core_clk $corner]]
-}
-
-set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-foreach corner {slow fast} {
-  set tree_delay($corner) [view_tree_delay $corner]
-}
-
-proc partition_arrivals {corner} {
-  global slices tree_delay
-  set arrivals {}
-  foreach slice $slices {
-    dict set arrivals $slice [expr {[pin_arrival $slice/clk $corner] + $tree_delay($corner)}]
-  }
-  return $arrivals
-}
-
-proc report_balance {stage} {
-  global slices tree_delay
-  set file [open $::env(REPORTS_DIR)/${stage}_balance.txt w]
-  foreach corner {slow fast} {
-    set top [mean_clock_arrival core_clk $corner]
-    puts $file [format "%s: top registers core_clk %.1f ps, axi_clk %.1f ps, partition tree %.1f ps" $corner \
-      $top [mean_clock_arrival axi_clk $corner] $tree_delay($corner)]
-    dict for {slice arrival} [partition_arrivals $corner] {
-      puts $file [format "%s: %s clk pin %.1f ps, registers %.1f ps, %+.1f ps from the top registers" $corner \
-        $slice [expr {$arrival - $tree_delay($corner)}] $arrival [expr {$arrival - $top}]]
-    }
-  }
-  close $file
-  puts [exec cat $::env(REPORTS_DIR)/${stage}_balance.txt]
-}
-
+# The top trees are delayed at their roots until the top registers meet the
+# partition registers, and the earlier partitions are delayed at their clk
+# pins to meet the latest one.
 report_balance 6_1_cts_before
-
-# Delay buffers go on a clock net next to its driver. The first one is
-# measured, and the rest of the gap is filled with as many more as that step
-# gives, rounded down, in up to four rounds. A first buffer on a weak driver
-# with a long wire can speed the net up, and the next round then measures
-# again. The net keeps its name and its loads.
-set delay_master BUFx4_ASAP7_75t_$vt
-set delay_count 0
-proc delay_net {net {master ""}} {
-  global delay_master delay_count
-  if {$master eq ""} {
-    set master $delay_master
-  }
-  lassign [center [[[$net getFirstOutput] getInst] getBBox]] x y
-  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_delay -net_name clock_delay
-  incr delay_count
-}
-
-# Delay buffers are stacked on their driver when inserted, so every count is
-# taken after legalization, which moves them by a few microns.
-proc settle {} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-proc delay_toward {net measure target} {
-  set start [{*}$measure]
-  set now $start
-  set added 0
-  for {set round 0} {$round < 4 && $target - $now >= 10.0} {incr round} {
-    delay_net $net
-    incr added
-    settle
-    set after [{*}$measure]
-    set step [expr {$after - $now}]
-    if {$step > 2.0} {
-      set count [expr {int(floor(($target - $after) / $step))}]
-      for {set index 0} {$index < $count} {incr index} {
-        delay_net $net
-      }
-      incr added $count
-      settle
-    }
-    set now [{*}$measure]
-  }
-  puts [format "clock: %s %.1f to %.1f ps against %.1f ps, %d buffers" [$net getName] $start $now $target $added]
-}
-
-proc slice_arrival {slice} {
-  return [dict get [partition_arrivals slow] $slice]
-}
-
-proc slice_clock_net {slice} {
-  global block
-  return [[[$block findInst $slice] findITerm clk] getNet]
-}
 
 # LEAF BALANCE
 # The tree builder left the top registers spread over 152 ps at the slow
 # corner (u_writer from 493 ps, u_warps to 641 ps), against a port skew of
 # 55.6 ps either side of the mean. Every leaf net whose registers come early
 # gets delay buffers at its driver, up to the 95th percentile of the core_clk
-# register arrivals, in two rounds. The last buffer drives the leaf, so it
-# is a tree buffer. The axi_clk tree is short and is delayed at its root.
-proc leaf_arrivals {} {
-  sta::worst_slack_cmd max
-  set found {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $times core_clk slow]} {
-      dict lappend found [[$iterm getNet] getId] [sta::time_sta_ui [dict get $times core_clk slow]]
-    }
-  }
-  return $found
-}
-
-proc leaf_gaps {target} {
-  set gaps {}
-  dict for {net times} [leaf_arrivals] {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$target - $mean >= 12.0} {
-      dict set gaps $net [expr {$target - $mean}]
-    }
-  }
-  return $gaps
-}
-
-set all_arrivals [lsort -real [concat {*}[dict values [leaf_arrivals]]]]
-set leaf_target [lindex $all_arrivals [expr {int(0.95 * ([llength $all_arrivals] - 1))}]]
-puts [format "clock: top registers %.1f to %.1f ps, leaf target %.1f ps" \
-  [lindex $all_arrivals 0] [lindex $all_arrivals end] $leaf_target]
-set gaps [leaf_gaps $leaf_target]
-set leaf_step 20.0
-set leaf_buffers 0
-foreach round {1 2} {
-  dict for {id gap} $gaps {
-    set count [expr {int(round($gap / $leaf_step))}]
-    for {set index 0} {$index < $count} {incr index} {
-      delay_net [odb::dbNet_getNet $block $id] $clock_buffer
-    }
-    incr leaf_buffers $count
-  }
-  settle
-  set gaps [leaf_gaps $leaf_target]
-  puts "clock: leaf round $round, $leaf_buffers delay buffers, [dict size $gaps] leaves still early"
-}
-set all_arrivals [lsort -real [concat {*}[dict values [leaf_arrivals]]]]
-puts [format "clock: top registers %.1f to %.1f ps after the leaf balance" \
-  [lindex $all_arrivals 0] [lindex $all_arrivals end]]
+# register arrivals. The last buffer drives the leaf, so it is a tree buffer.
+# The axi_clk tree is short and is delayed at its root.
+lassign [arrival_percentile 0.95] earliest leaf_target latest
+puts [format "clock: top registers %.1f to %.1f ps, leaf target %.1f ps" $earliest $latest $leaf_target]
+balance_leaves $leaf_target
+lassign [arrival_percentile 0.95] earliest leaf_target latest
+puts [format "clock: top registers %.1f to %.1f ps after the leaf balance" $earliest $latest]
 report_balance 6_1_cts_leaves
 
 # The partitions are first brought to the latest of them, and the core_clk

@@ -20,6 +20,36 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_stage 6_2_groute_first
 
+# CLOCK BALANCE ON ROUTED WIRES
+# Global route moves the clock arrivals away from the tree stage's estimate
+# (the top registers came about 250 ps later in the first global route of
+# this tree), so the leaves, the partition clock nets and the axi_clk root
+# are balanced again on the routed wires, in two batches. The clock nets are
+# held from repair again afterwards.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::balance_on_routes 1
+set axi_mux [[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst]
+set axi_root [[$axi_mux findITerm Y] getNet]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}
+report_balance 6_2_groute_before
+
+# The legalizer that places inserted buffers is set up by a first
+# legalization, without which insert_buffer stops on a division by zero.
+settle
+balance_batch $axi_root
+balance_batch $axi_root
+report_balance 6_2_groute_balanced
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+report_stage 6_2_groute_clock
+
 # REPAIR ON ROUTED PARASITICS
 # SLVT goes to setup repair only, as in placement. Each incremental route
 # keeps the overflow that is left, with a few rounds on the changed nets.

@@ -1,0 +1,221 @@
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PARTITION INSERTION DELAY
+# A partition's registers are clocked through its own tree, which its views
+# give as the clock-tree path of the clk pin (min and max over its registers).
+# The top registers are to meet them at the midpoint of that range. Only the
+# slow corner is balanced, because cell delays at the two corners scale alike.
+proc view_tree_delay {corner} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *hrm_slice_*.lib $lib]} {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      set delays {}
+      foreach side {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $side]
+        if {![regexp $pattern $text -> delay]} {
+          error "$lib has no ${side}_clock_tree_path on its clock pin"
+        }
+        lappend delays $delay
+      }
+      return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+    }
+  }
+  error "no partition view among the $corner libraries"
+}
+
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+foreach corner {slow fast} {
+  set tree_delay($corner) [view_tree_delay $corner]
+}
+
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+proc partition_arrivals {corner} {
+  global slices tree_delay
+  set arrivals {}
+  foreach slice $slices {
+    dict set arrivals $slice [expr {[pin_arrival $slice/clk $corner] + $tree_delay($corner)}]
+  }
+  return $arrivals
+}
+
+proc slice_arrival {slice} {
+  return [dict get [partition_arrivals slow] $slice]
+}
+
+proc slice_clock_net {slice} {
+  return [[[[ord::get_db_block] findInst $slice] findITerm clk] getNet]
+}
+
+proc report_balance {stage} {
+  global slices tree_delay
+  set file [open $::env(REPORTS_DIR)/${stage}_balance.txt w]
+  foreach corner {slow fast} {
+    set top [mean_clock_arrival core_clk $corner]
+    puts $file [format "%s: top registers core_clk %.1f ps, axi_clk %.1f ps, partition tree %.1f ps" $corner \
+      $top [mean_clock_arrival axi_clk $corner] $tree_delay($corner)]
+    dict for {slice arrival} [partition_arrivals $corner] {
+      puts $file [format "%s: %s clk pin %.1f ps, registers %.1f ps, %+.1f ps from the top registers" $corner \
+        $slice [expr {$arrival - $tree_delay($corner)}] $arrival [expr {$arrival - $top}]]
+    }
+  }
+  close $file
+  puts [exec cat $::env(REPORTS_DIR)/${stage}_balance.txt]
+}
+
+# DELAY BUFFERS
+# A delay buffer goes on a clock net next to its driver, and the net keeps
+# its name and its loads. Buffers are stacked on their driver when inserted,
+# so every count is taken after legalization, and after the global route
+# stage also after an incremental route.
+set delay_master BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set tree_master BUFx12_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set delay_count 0
+proc delay_net {net {master ""}} {
+  global delay_master delay_count
+  if {$master eq ""} {
+    set master $delay_master
+  }
+  lassign [center [[[$net getFirstOutput] getInst] getBBox]] x y
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_delay -net_name clock_delay
+  incr delay_count
+}
+
+proc settle {} {
+  if {[info exists ::balance_on_routes] && $::balance_on_routes} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_iterations 3 -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# The first buffer is measured, and the rest of the gap is filled with as
+# many more as that step gives, rounded down, in up to four rounds. A first
+# buffer on a weak driver with a long wire can speed the net up, and the next
+# round then measures again.
+proc delay_toward {net measure target} {
+  set start [{*}$measure]
+  set now $start
+  set added 0
+  for {set round 0} {$round < 4 && $target - $now >= 10.0} {incr round} {
+    delay_net $net
+    incr added
+    settle
+    set after [{*}$measure]
+    set step [expr {$after - $now}]
+    if {$step > 2.0} {
+      set count [expr {int(floor(($target - $after) / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_net $net
+      }
+      incr added $count
+      settle
+    }
+    set now [{*}$measure]
+  }
+  puts [format "clock: %s %.1f to %.1f ps against %.1f ps, %d buffers" [$net getName] $start $now $target $added]
+}
+
+# LEAVES
+# {leaf net id {arrivals}} of the core_clk registers at the slow corner.
+proc leaf_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times core_clk slow]} {
+      dict lappend found [[$iterm getNet] getId] [sta::time_sta_ui [dict get $times core_clk slow]]
+    }
+  }
+  return $found
+}
+
+proc leaf_gaps {target} {
+  set gaps {}
+  dict for {net times} [leaf_arrivals] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$target - $mean >= 12.0} {
+      dict set gaps $net [expr {$target - $mean}]
+    }
+  }
+  return $gaps
+}
+
+proc arrival_percentile {fraction} {
+  set all [lsort -real [concat {*}[dict values [leaf_arrivals]]]]
+  return [list [lindex $all 0] [lindex $all [expr {int($fraction * ([llength $all] - 1))}]] [lindex $all end]]
+}
+
+# Every early leaf gets tree buffers up to the target at a fixed step, in two
+# rounds, the second one on the arrivals after the first.
+proc balance_leaves {target} {
+  global tree_master
+  set block [ord::get_db_block]
+  set added 0
+  foreach round {1 2} {
+    set gaps [leaf_gaps $target]
+    dict for {id gap} $gaps {
+      set count [expr {int(round($gap / 20.0))}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_net [odb::dbNet_getNet $block $id] $tree_master
+      }
+      incr added $count
+    }
+    settle
+  }
+  puts "clock: $added leaf delay buffers, [dict size [leaf_gaps $target]] leaves still early"
+}
+
+# After global route the leaves, the partition clock nets and the axi_clk
+# root all move towards one target in a batch, at a fixed step for each
+# buffer, since every incremental route takes minutes.
+proc balance_batch {axi_root} {
+  set block [ord::get_db_block]
+  lassign [arrival_percentile 0.95] earliest leaf_target latest
+  set partitions [partition_arrivals slow]
+  set axi [mean_clock_arrival axi_clk slow]
+  set target [tcl::mathfunc::max $leaf_target {*}[dict values $partitions] $axi]
+  puts [format "clock: top registers %.1f to %.1f ps, partitions %s, axi_clk %.1f ps, target %.1f ps" \
+    $earliest $latest $partitions $axi $target]
+  set added 0
+  dict for {id gap} [leaf_gaps $target] {
+    set count [expr {int(round($gap / 20.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_net [odb::dbNet_getNet $block $id] $::tree_master
+    }
+    incr added $count
+  }
+  dict for {slice arrival} $partitions {
+    set count [expr {int(round(($target - $arrival) / 26.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_net [slice_clock_net $slice]
+    }
+    incr added [expr {max($count, 0)}]
+  }
+  set count [expr {int(round(($target - $axi) / 26.0))}]
+  for {set index 0} {$index < $count} {incr index} {
+    delay_net $axi_root
+  }
+  incr added [expr {max($count, 0)}]
+  settle
+  puts "clock: $added delay buffers in the batch"
+}

@@ -1,0 +1,71 @@
+Top second pass: clock root, leaf balance and routing fixes (runs top-p12 to top-s2)
+===================================================================================
+
+The first top sign-off (top-s1) failed on five separate causes. Each was
+traced in the reports of top-s1 and of the routed database top-r2, and the
+fixes went into one new pass of the top from its power grid on.
+
+Causes
+------
+
+- Shift and capture hold missed by up to 471 ps, and the port skew in shift
+  was 425 ps against 250 ps. The partition muxes stood at their clk pins and
+  the top muxes at the west ports. The ``core_clk`` tree had its first levels
+  before its mux, while the ``axi_clk`` balance (21 delay buffers) came after
+  its mux. In shift ``scan_clk0`` skips the ``core_clk`` levels, so the
+  ``axi_clk`` registers came 0.53 ns after the ``core_clk`` registers:
+
+  .. code-block:: text
+
+     u_launch/active_q[804]/CLK       0.5436  (scan_clk0 through u_core_clock_mux)
+     u_axi/rvalid_q/CLK               1.0656  (scan_clk0 through u_axi_clock_mux and 21 delay buffers)
+     hold/shift/SS   -0.39704 ns  s_axi_rready to u_axi/rvalid_q/D
+
+- The top registers spread over 140 ps at FF, and the gated prune registers
+  came 111 ps after the mean (port skew 0.1115 ns against 0.05555 ns).
+- Lane bits to the south row missed setup by up to 252 ps. Placement read
+  them at +5.1 ps. The channel repeaters (BUFx2) drove about 103 um of M7 to
+  the south-row pins, and the extraction of 596 such straight nets gave a
+  median of 20 ohm/um and 0.22 fF/um after pin loads, where global-route
+  timing used the platform's 12.5 ohm/um and 0.147 fF/um. A repair buffer in
+  the north strip fed two repeaters 96 um apart, and their inputs saw up to
+  0.93 ns of slew (193 slew misses).
+- The 29 router faults were M6 shorts and spacing faults between top wires
+  and partition supply straps, in the 0.4 um strip along each partition edge
+  that the partition view leaves free.
+- VSS dropped 1.834% against the top's share of 1.8%, at the west edge
+  (1.836, 136.62), about 48 um from the first column of VSS bumps.
+- LVS found the partition cell in the merged GDS unlike its library. Both
+  levels name a via ``VIA56_2_2_66_58`` but draw its M6 enclosure 66 nm and
+  88 nm, and the GDS merge added the top's drawing to the partition's cell.
+
+Fixes
+-----
+
+- All six clock muxes stand at one root where the channels cross, and every
+  delay comes after them (``cts_top.tcl``). Early leaves get delay buffers up
+  to the 95th percentile of the top register arrivals, and the partition
+  clock nets and the ``axi_clk`` root are delayed to the top mean. Clock nets
+  are held from repair. After global route the same balance runs again on
+  the routed wires (``groute_repair_top.tcl``).
+- Channel repeaters are BUFx4, and none are put in the west column or the
+  east strip, where they had added two buffers to launch and reset paths.
+  Global-route timing takes the measured M7 values (``layer_rc.tcl``).
+- M1 to M6 are closed 0.3 um beyond the partition edges without pins.
+- The bump grid starts a quarter pitch in (VDD 12.5 um, VSS 37.5 um in x).
+- ``partition_cells.py`` gives the partition its own copy of any cell whose
+  drawing differs between the levels, after the merge.
+
+Failed attempts
+---------------
+
+- A feed buffer at the strip edge in front of each channel repeater (run
+  top-p12) placed at -1.55 ps, but the global route overflowed 2,288 times
+  (M6 1,635, in the row channel and the north strip, on the feed and repeater
+  nets) against 882 in top-g12, and its slack before repair fell to -572 ps,
+  with lane bits that detoured to the south row (45 fF, 498 ps of slew at
+  ``u_slice2/lane_data[502]``). The run was stopped in global route and the
+  feeds dropped (top-g13).
+- With clock nets held to M4 to M7, global route was still in rounds of
+  extra iterations after 14 minutes, dropping non-default rules one net at a
+  time. It was stopped and the restriction dropped without a result.
