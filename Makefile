@@ -57,17 +57,23 @@ handoff: slice-gds slice-abstract top-gds top-views
 # SIGN-OFF
 # Both levels from their sources to GDS, ECOs included, then the sign-off
 # command on each level and the project's own checks. Every step runs even
-# when an earlier one fails, and the target fails at the end if any did.
+# when an earlier one fails, and the target fails at the end if any did. The
+# sign-off runs and the simulations go three at a time, and the flat timing
+# and the targets follow, since they read the sign-off runs' results.
 SIGNOFF_STATUS := build/signoff_status.txt
+SIGNOFF_RUNS := top-signoff top-signoff-shift top-drc slice-signoff slice-signoff-shift checks-sim
+SIGNOFF_CHECKS := flat-timing targets
 
 signoff:
 	$(MAKE) handoff
 	rm -f $(SIGNOFF_STATUS)
-	for step in slice-signoff slice-signoff-shift top-signoff top-signoff-shift flat-timing targets checks-sim; do \
-	  if $(MAKE) $$step; then echo "$$step pass"; else echo "$$step FAIL"; fi >> $(SIGNOFF_STATUS); \
-	done
+	$(MAKE) -j 3 $(addprefix signoff-step-,$(SIGNOFF_RUNS))
+	$(MAKE) $(addprefix signoff-step-,$(SIGNOFF_CHECKS))
 	cat $(SIGNOFF_STATUS)
 	! grep -q FAIL $(SIGNOFF_STATUS)
+
+signoff-step-%:
+	if $(MAKE) $*; then echo "$* pass"; else echo "$* FAIL"; fi >> $(SIGNOFF_STATUS)
 
 clean:
 	rm -rf build/hrm_slice build/hrm_top build/ci

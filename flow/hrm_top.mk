@@ -31,7 +31,7 @@ TOP_VIEWS := $(SLICE_VIEWS)/hrm_slice.lef $(SLICE_VIEWS)/hrm_slice_slow.lib $(SL
 TOP_SETUP := flow/scripts/setup.tcl flow/common.mk $(TOP_CONFIG) flow/hrm_top/layer_rc.tcl $(TOP_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-groute top-image top-early check-floorplan clean-top \
-	top-cts top-groute-repair top-route top-eco top-final top-gds top-views top-route-image top-signoff top-signoff-shift \
+	top-cts top-groute-repair top-route top-eco top-final top-gds top-views top-route-image top-signoff top-signoff-shift top-drc \
 	top-power-sources
 
 top-synth: $(TOP_BUILD)/1_synth.odb
@@ -134,6 +134,10 @@ top-signoff: $(TOP_BUILD)/6_final.gds
 
 top-signoff-shift: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/hrm_top.toml --out $(TOP_BUILD)/signoff-shift -j 8 $(SHIFT_WORKLOAD)
+
+# The full top run left the DRC deck out (run top-s1), so it runs on its own.
+top-drc: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/hrm_top.toml --only drc --out $(TOP_BUILD)/signoff-drc -j 4
 
 # HAND-OFF VIEWS
 # One session a corner, as for the partition.
