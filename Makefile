@@ -8,7 +8,7 @@ all: top-place
 
 # The shift-workload variant of a sign-off run: power and IR from the scan
 # shift window of the bench.
-SHIFT_WORKLOAD := -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+SHIFT_WORKLOAD := -D variant=-shift -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 
 # The repair stage on the routed database stops on DRT-1231 in its
 # incremental route, and its fallbacks did not route clean (runs slice-e1 and

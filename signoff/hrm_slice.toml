@@ -1,11 +1,13 @@
 include = "signoff/hrm_slice.limits.toml"
 design = "designs/hrm_slice.json"
+name = "hrm_slice$variant"
 
 # The sustained workload sets power and IR by default, over its steady
 # window. The shift workload is the variant
-#   -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
-# whose window holds only the 400 shift cycles.
+#   -D variant=-shift -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+# whose window holds only the 400 shift cycles, and which keeps its own record.
 [vars]
+variant = ""
 workload = "test=workload"
 power_mode = "func"
 power_from = "steady_start_ns"

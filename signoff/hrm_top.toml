@@ -1,5 +1,6 @@
 include = ["signoff/hrm_top.limits.toml", "signoff/hrm_top.power.toml"]
 design = "design.json"
+name = "hrm_top$variant"
 patience = 4
 
 # CLOCK RELATIONS
@@ -9,8 +10,10 @@ related_clocks = [["core_clk", "axi_clk"], ["scan_clk0", "scan_clk1", "scan_clk2
 
 # The partition views come from its routed database, or in CI from its placed one.
 # The shift workload is the variant
-#   -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+#   -D variant=-shift -D workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+# which keeps its own record.
 [vars]
+variant = ""
 slice_views = "build/hrm_slice/views"
 workload = "test=workload"
 power_mode = "func"
