@@ -74,7 +74,12 @@ been run yet. Bench runs name the run record in which they passed
      - All top logic moves to strips outside the 2x2 array. The gaps between
        partitions are channels of at most 10 um with repeaters only.
      - floorplan check (channels of 4.32 and 9.72 um) and global route of
-       the north strip (at most 56% of its tracks used), run top-p1
+       the north strip (at most 56% of its tracks used), run top-p1. Global
+       route with the partitions' routed views left no overflow in the
+       north strip (882 in all, run top-g12, and 283 in all after the
+       second-pass tree, run top-r4). The first detailed route left 29
+       faults, all at partition edges in the column channel and none in the
+       north strip (run top-r2)
    * - R6
      - high
      - Prune answers and lane ready ran from partition flops to the north
@@ -86,7 +91,11 @@ been run yet. Bench runs name the run record in which they passed
        boxes ahead.
      - latency assertion on every box in every bench run, bench-2. Placed
        timing at SS, run top-p1: ready +98 ps, prune registers +940 ps; the
-       lane paths to the south row miss (P1)
+       lane paths to the south row miss (P1). Routed (run top-r2, flow SDC
+       on its extraction at SS): lane inputs -244.3 ps, ready from the lanes
+       -21.4 ps, ready from the occupancy counts +7.4 ps, prune registers
+       +133.8 ps, prune outputs -1.4 ps. The lane inputs still miss at
+       sign-off (-252.4 ps, run top-s1) and stay open
    * - R7
      - medium
      - Two warps could complete in one cycle, but the completion port reports
@@ -114,7 +123,11 @@ been run yet. Bench runs name the run record in which they passed
        and the capture SDC adds it to the hold uncertainty between phases. The
        capture pulse follows the last shift edge by at least one shift
        period.
-     - capture-mode sign-off and the scan shift simulation, planned
+     - capture-mode sign-off of the top (run top-s1): hold fails by 471 ps,
+       from the clock muxes' placement, not from the phase skew; the second
+       pass moves the muxes to one root (run top-r4, sign-off not yet run).
+       The scan shift simulation through all 8 chains passes on the final
+       netlists of both levels (runs/own_checks.rst)
    * - R10
      - low
      - One warp and register field served both write ports, and one tag field

@@ -58,6 +58,8 @@ slice-e1    385e9d0  ECO           -        -        -       -        665    -  
 slice-e2    -        ECO           -        -        -       -        10,711 -          nets of every cell within 2 um of a changed cell routed again (5,806): DRT-1231 on the same pin, stopped
 slice-s6    3941424  sign-off run  -1.2     -        -2.8    -        0      3,269 um2  on slice-r7: 26 checks pass, slack open; shift +45.2 ps with the counts' new budget; IR 0.47%
 slice-s7    5039782  sign-off run  -1.2     -        -2.8    -        0      3,269 um2  the same layout with ``--record``: runs/signoff.csv written again; SIGNOFF OPEN, only slack
+slice-s8    22b8efa  sign-off run  -1.2     -        -2.8    -        0      3,269 um2  the same layout again: SIGNOFF OPEN, 27 pass, only slack; record within 2% of slice-s7
+slice-s9    4af6a0a  sign-off run  -1.2     -        -2.8    -        0      3,269 um2  shift-workload variant as hrm_slice-shift with ``--record``: SIGNOFF OPEN, 26 pass; 5.87 mW, IR 0.10%
 =========== ======== ============= ======== ======== ======= ======== ====== ========== ================================================
 
 Record: ``slice_first_signoff.rst`` (both runs).
@@ -96,8 +98,13 @@ top-r2      203772d  tree, GR      -293.7   -4.5     -19.7   189      -      tre
 top-r2      c354cad  routed, final -244.3   -20.4    -26.0   -        29     -          first routed top: 15,767 to 29 violations in 64 iterations (M6 shorts at the partition edges); 31,412 cells; 193 slew misses
 top-s1      667586f  sign-off run  -337.6   -        -471.3  -        29     4,021 um2  first top sign-off: SIGNOFF FAIL, 18 pass; IR 1.834% VSS; power 27.1 mW; shift variant 7.51 mW, IR 0.55%; drc 16 M6 bends
 top-r3      -        tree, GR      -136.0   -84.9    -113.2  374      -      hold repair allowed to cost setup: tree -75.3 ps, +6.9 ps hold (1,947 buffers); at GR hold -140.6 ps on 1,214 endpoints; stopped, dropped
+top-p12     eb85879  placement     -1.6     -0.01    -       -        -      -          muxes at one root, feed buffer in front of each channel repeater, BUFx4 repeaters, M7 values from extraction, edge keep-outs, bumps a quarter pitch in
+top-g13     eb85879  global route  -572.0   -712.9   -130.8  2,288    -      -          the same, with the new tree: feed and repeater nets overflow the row channel; stopped, feeds dropped
+top-p13     b974b19  placement     +1.3     0        -       -        -      -          no feeds, no repeaters in the west column and east strip
+top-c13     b974b19  tree          -58.3    -0.51    +6.6    -        -      4,275 um2  leaf balance (1,214 delay buffers); partitions within 3 ps of the top registers at SS
+top-r4      22b8efa  GR, repair    -399.3   -9.33    -7.0    283      -      4,965 um2  clock balance again after global route (1,492 buffers); lane_data[52] detours; clean-clone make signoff
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8) and ``top_congestion.rst`` (runs top-p9 to top-g12). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12) and ``top_second_pass.rst`` (runs top-p12 to top-r4). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.

@@ -1,5 +1,5 @@
-Top second pass: clock root, leaf balance and routing fixes (runs top-p12 to top-s2)
-===================================================================================
+Top second pass: clock root, leaf balance and routing fixes (runs top-p12 to top-r4)
+====================================================================================
 
 The first top sign-off (top-s1) failed on five separate causes. Each was
 traced in the reports of top-s1 and of the routed database top-r2, and the
@@ -69,3 +69,56 @@ Failed attempts
 - With clock nets held to M4 to M7, global route was still in rounds of
   extra iterations after 14 minutes, dropping non-default rules one net at a
   time. It was stopped and the restriction dropped without a result.
+
+Results
+-------
+
+The pass ran as one ``make signoff`` in a clean clone (commit 22b8efa for
+the top from global route on, b974b19 before; the partition repeated
+slice-r7 exactly, and the top's synthesis, placement and tree matched a
+working run of the same scripts file for file).
+
+=================================== ================== ==================
+figure                              first pass         second pass
+=================================== ================== ==================
+placed WNS                          +5.1 ps (top-p11)  +1.3 ps (top-p13)
+slack after tree and repair         -21.5 ps (top-r2)  -58.3 ps (top-c13)
+hold after tree and repair          -97.8 ps           +6.6 ps
+top registers after the tree        spread over 140    626 to 762 ps
+                                    ps at FF           at SS
+global-route overflow               882 (top-g12)      283 (top-r4)
+slack after global-route repair     -293.7 ps          -399.3 ps
+setup endpoints missing             94                 213
+TNS                                 -4.50 ns           -9.33 ns
+hold after global-route repair      -19.7 ps           -7.0 ps
+hold buffers, share of cell area    4.8%               7.2%
+SLVT share of cells                 4.0%               6.8%
+cells                               31,412             36,557
+=================================== ================== ==================
+
+After the tree the partitions met the top registers within 3.1 ps at SS
+and 18.3 ps at FF. Global route then moved the top registers to 674 to
+839 ps and the partitions to 656 to 745 ps. The two batches after global
+route added 1,492 delay buffers and left the top registers at a mean of
+820 ps, the partitions 6 to 37 ps before them at SS and up to 32 ps after
+them at FF, and ``axi_clk`` 13 ps before them.
+
+What is left at global route:
+
+- ``lane_data[52]`` of ``u_slice2`` misses by 399 ps and of ``u_slice3`` by
+  326 ps. A repair buffer in the north strip still drives two channel
+  repeaters 96 um apart (64.7 fF), and the repeater to ``u_slice2`` drives
+  47.5 fF where a straight drop is about 23 fF, so its wire detours, with
+  529 ps of cell delay and 463 ps of slew at the pin.
+- The scan enable of the writer's clock gates misses by up to 222 ps. The
+  flow SDC times ``scan_en`` at the core clock, and the gates' clock pins
+  now come 300 ps before the registers whose leaves were delayed. Sign-off
+  holds ``scan_en`` constant in ``func`` and ``mbist`` and times it over
+  5 ns in ``capture``, so this miss is the flow's own.
+- The last delay buffer of each partition clock net is a BUFx4 at the root
+  that drives the whole wire to the clk pin (38 fF), so the pin sees
+  233 ps of slew at SS. The last buffer should be a tree buffer near the
+  pin.
+- The leaves balanced on placement estimates spread again on routed wires,
+  and the clock latency grew from about 650 to 820 ps at SS, which costs
+  cross-boundary paths about 80 ps in derates.

@@ -14,12 +14,15 @@ AXI4-Lite registers and the test and BIST control.
 
 The block is **not signed off**. Both levels are synthesized at full size and
 placed on the designed floorplan within 5% of the period at SS. The
-partition is routed to GDS, and its sign-off run (`SIGNOFF OPEN`) leaves only
-slack open, by 1.2 ps of setup and 2.8 ps of hold. The top is routed to
-GDS for the first time (29 router faults left) and its first sign-off run
-fails: its clock tree leaves setup and hold misses of hundreds of ps, and
-routing, IR (1.834% against 1.8%), LVS and equivalence have findings listed
-in `signoff/pending` (run top-s1).
+partition is routed to GDS, and its sign-off runs on both workloads
+(`SIGNOFF OPEN`) leave only slack open, by 1.2 ps of setup and 2.8 ps of
+hold. The top was routed to GDS once (29 router faults left), and its first
+sign-off run failed on its clock tree, lane repeaters, routing at the
+partition edges, IR (1.834% against 1.8%), LVS and equivalence (run top-s1).
+A second pass with a new clock structure and fixes for each of these
+reached global route with setup still 399 ps short on one lane bit (run
+top-r4, [runs/top_second_pass.rst](runs/top_second_pass.rst)). Every miss
+is listed in `signoff/pending`.
 
 The RTL is frozen at commit 611d05e. The top's remaining misses are in its
 clock tree, repeaters and routing, and none of the runs since that commit
@@ -36,23 +39,23 @@ of commit 611d05e.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition -1.2 ps in func and mbist (2 endpoints), +45.2 ps in shift; top -293.7 ps after repair at global route (lanes to the south row) | slice-s6, top-r2 |
-| hold at SS and FF | slack at least 0 | partition -2.8 ps at FF (3 scan inputs); top -19.7 ps after repair at global route | slice-s6, top-r2 |
-| within 5% of the period at placement | WNS at least -56 ps | partition +0.1 ps; top +5.1 ps | slice-p8, top-p11 |
+| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition -1.2 ps in func and mbist (2 endpoints), +45.2 ps in shift; top -252.4 ps at sign-off (first pass), -399.3 ps after repair at global route in the second pass (one lane bit to the south row) | slice-s7, top-s1, top-r4 |
+| hold at SS and FF | slack at least 0 | partition -2.8 ps at FF (3 scan inputs); top -9.0 ps func at FF at sign-off (first pass), -7.0 ps at global route in the second pass | slice-s7, top-s1, top-r4 |
+| within 5% of the period at placement | WNS at least -56 ps | partition +0.1 ps; top +1.3 ps | slice-p8, top-p13 |
 | sustained throughput | at least 4,000 results per kilocycle | 4,000 | bench-3 |
 | prune latency | at most 8 edges | every box checked at exactly edge 5 + k; worst 8 | bench-3 |
 | partition size | planned 21,000 cells | 17,397 synthesized at `FIFO_DEPTH` 13 | slice-p7 |
-| top size | planned 18,000 cells of its own | 27,495 placed, 31,412 after the tree and repair | top-p11, top-r2 |
-| SLVT share | at most 25% of cells | partition 0.1% placed; top 0.3% placed, 4.0% after repair at global route | slice-p8, top-p11, top-r2 |
-| hold buffers | under 10% of cell area | partition 6.6% routed; top 4.8% after repair at global route (flow report) | slice-r7, top-r2 |
+| top size | planned 18,000 cells of its own | 36,557 after the tree and repair, with 2,706 clock delay buffers | top-r4 |
+| SLVT share | at most 25% of cells | partition 0.1% placed; top 6.8% after repair at global route | slice-p8, top-r4 |
+| hold buffers | under 10% of cell area | partition 6.6% routed; top 7.2% after repair at global route (flow report) | slice-r7, top-r4 |
 | partition utilization | 56% at the start | 55.8% at floorplan | slice-p7 |
 | channels between partitions | at most 10 um | 4.32 and 9.72 um | top-p11 |
-| top global route | no overflow | 882 after placement, 189 after the tree | top-g12, top-r2 |
+| top global route | no overflow | 283 after the tree | top-r4 |
 | static IR drop, partition share | at most 0.6% | 0.47% on the sustained workload, 0.10% on the shift workload | slice-s6 |
 | static IR drop, top share | at most 1.8% | 1.834% on VSS, sustained workload; 0.55% shift | top-s1 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | bench-3 |
 | coverage | 90% of lines and branches | 100% and 100% | bench-3 |
-| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF OPEN, 26 checks pass, slack open; top: SIGNOFF FAIL, 18 checks pass | slice-s7, top-s1 |
+| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF OPEN on both workloads, 27 and 26 checks pass, slack open; top: SIGNOFF FAIL, 18 checks pass (first pass) | slice-s8, slice-s9, top-s1 |
 
 Every miss is listed in `signoff/pending` with its figure. SRAM timing and
 power rest on the kit's typical-only macro views and are estimates.
@@ -70,26 +73,27 @@ netlists, chain map) and `make signoff` and `make handoff`.
 
 Open, in the order we expect to work on them:
 
-- The top's clock tree. After the tree the top registers spread over about
-  140 ps at FF (leaf nets with long wires and buffers on them, gated
-  branches), and global route moves it further. Hold repair at global route
-  then costs the lane paths to the south row their setup (-293.7 ps, run
-  top-r2). Repairing hold at any cost to setup instead left hold at
-  -140.6 ps and setup at -136 ps at global route (run top-r3).
-- Detailed routing of the top: the first route (from top-r2) came down from
-  15,767 to 29 violations, shorts and spacing faults on M6 between top wires
-  and the partition edges in the column channel.
+- The top's lane paths to the south row. A repair buffer in the north strip
+  still feeds two channel repeaters 96 um apart, and a repeater wire that
+  detours reaches 529 ps of cell delay (-399.3 ps, run top-r4).
+- The top's clock tree. All clock muxes now stand at one root and every
+  delay comes after them, which removes the 0.5 ns split between the
+  ``core_clk`` and ``axi_clk`` registers in shift. Leaves balanced on
+  placement estimates spread again on routed wires, the latency grew to
+  820 ps at SS, and the last delay buffer of each partition clock net drives
+  the whole wire to the pin (233 ps of slew).
+- Detailed routing and sign-off of the second pass: the partition-edge
+  keep-out, the new bump grid and the LVS fix of the merged GDS are in the
+  flow but not yet measured at sign-off.
 - The partition's last slack misses. Its ECO stage stops on DRT-1231, and
   neither full rerouting nor rerouting the neighbours of changed cells ended
   clean (runs slice-e1, slice-e2), so it runs with `ECO_REPAIR=0`.
-- Flat timing on the final databases fails in all 8 sessions (func setup
-  -289.2 ps, shift and capture hold -388.5 ps at SS), for the same two
-  causes. The targets script (25 rows), the scan shift, reset and BIST
-  simulations pass on the final netlists.
-- The top's routing faults at the partition edges, its IR drop on VSS
-  (1.834% against 1.8%), the LVS and DRC mismatch of the merged partition
-  cell, and the equivalence findings on the partition scan inputs (run
-  top-s1).
+- Flat timing on the final databases fails in all 8 sessions (first pass,
+  func setup -289.2 ps, shift and capture hold -388.5 ps at SS). The
+  targets script (25 rows), the scan shift, reset and BIST simulations pass
+  on the final netlists.
+- The equivalence findings on the partition scan inputs, which the
+  sign-off configuration cannot declare (a `tool:` row in `signoff/pending`).
 
 ## Outside the sign-off command
 
@@ -132,7 +136,7 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3.
 | `make bench` | `signoff run` of the design and bench checks on the RTL |
 | `make slice-place` | partition from synthesis through placement, a database a stage in `build/hrm_slice/` |
 | `make top-place` | top level through placement in `build/hrm_top/` (needs the partition views) |
-| `make signoff` | both levels to GDS, sign-off of each and the own checks; fails if any step fails |
+| `make signoff` | both levels to GDS, the sign-off run of each level on both workloads, the top DRC run and the own checks; fails if any step fails (the sign-off runs alone take about an hour) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `.ci/run` | the landing checks, about 10 to 16 minutes on 8 threads |
 
