@@ -122,3 +122,25 @@ What is left at global route:
 - The leaves balanced on placement estimates spread again on routed wires,
   and the clock latency grew from about 650 to 820 ps at SS, which costs
   cross-boundary paths about 80 ps in derates.
+
+Detailed route (in progress)
+----------------------------
+
+The detailed route of top-r4 came down from 19,222 violations after its
+first iteration to 940 after its sixteenth (03:24, still running at this
+record). Of the markers in its fifteenth-iteration report, 601 name the new
+partition-edge obstructions as one source, most of them on M2 and M6 at
+x = 122.63 um, the west edge of the obstruction around ``u_slice1`` in the
+4.32 um column channel:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: obstruction: ... net:net10202
+           bbox = (122.6280, 147.6360) - (122.8910, 147.6540) on Layer M2
+
+The keep-out therefore costs more than the 29 faults it was meant to
+remove. It should cover only M5 and M6, where those faults were, or leave
+the column channel's edges open to the wires that it carries. This
+was seen too late for another route in this pass, and its final count and
+the sign-off of this layout are not in this record.

@@ -82,9 +82,11 @@ Open, in the order we expect to work on them:
   placement estimates spread again on routed wires, the latency grew to
   820 ps at SS, and the last delay buffer of each partition clock net drives
   the whole wire to the pin (233 ps of slew).
-- Detailed routing and sign-off of the second pass: the partition-edge
-  keep-out, the new bump grid and the LVS fix of the merged GDS are in the
-  flow but not yet measured at sign-off.
+- Detailed routing and sign-off of the second pass. The partition-edge
+  keep-out on M1 to M6 draws most of the router's faults in the column
+  channel (601 of 940 after 16 iterations, run top-r4) and should be cut
+  back to M5 and M6. The new bump grid and the LVS fix of the merged GDS
+  are in the flow but not yet measured at sign-off.
 - The partition's last slack misses. Its ECO stage stops on DRT-1231, and
   neither full rerouting nor rerouting the neighbours of changed cells ended
   clean (runs slice-e1, slice-e2), so it runs with `ECO_REPAIR=0`.
