@@ -102,7 +102,7 @@ top-p12     eb85879  placement     -1.6     -0.01    -       -        -      -  
 top-g13     eb85879  global route  -572.0   -712.9   -130.8  2,288    -      -          the same, with the new tree: feed and repeater nets overflow the row channel; stopped, feeds dropped
 top-p13     b974b19  placement     +1.3     0        -       -        -      -          no feeds, no repeaters in the west column and east strip
 top-c13     b974b19  tree          -58.3    -0.51    +6.6    -        -      4,275 um2  leaf balance (1,214 delay buffers); partitions within 3 ps of the top registers at SS
-top-r4      22b8efa  GR, repair    -399.3   -9.33    -7.0    283      -      4,965 um2  clock balance again after global route (1,492 buffers); lane_data[52] detours; clean-clone make signoff
+top-r4      22b8efa  GR, repair    -399.3   -9.33    -7.0    283      -      4,965 um2  clock balance again after global route (1,492 buffers); lane_data[52] detours; clean-clone make signoff; detailed route stopped at 806 violations after 22 iterations
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3

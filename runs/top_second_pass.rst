@@ -127,8 +127,10 @@ Detailed route (in progress)
 ----------------------------
 
 The detailed route of top-r4 came down from 19,222 violations after its
-first iteration to 940 after its sixteenth (03:24, still running at this
-record). Of the markers in its fifteenth-iteration report, 601 name the new
+first iteration to 940 after its sixteenth and 806 after its twenty-second,
+about 4 minutes an iteration by then. It was stopped there, since it would
+not have reached the end of its 64 iterations in this session and was not
+heading for a clean result. Of the markers in its fifteenth-iteration report, 601 name the new
 partition-edge obstructions as one source, most of them on M2 and M6 at
 x = 122.63 um, the west edge of the obstruction around ``u_slice1`` in the
 4.32 um column channel:
@@ -142,5 +144,6 @@ x = 122.63 um, the west edge of the obstruction around ``u_slice1`` in the
 The keep-out therefore costs more than the 29 faults it was meant to
 remove. It should cover only M5 and M6, where those faults were, or leave
 the column channel's edges open to the wires that it carries. This
-was seen too late for another route in this pass, and its final count and
-the sign-off of this layout are not in this record.
+was seen too late for another route in this pass, and this layout has no
+GDS and no sign-off run. The clean-clone ``make signoff`` that carried the
+pass therefore stopped in the top's detailed route.

@@ -84,8 +84,8 @@ Open, in the order we expect to work on them:
   the whole wire to the pin (233 ps of slew).
 - Detailed routing and sign-off of the second pass. The partition-edge
   keep-out on M1 to M6 draws most of the router's faults in the column
-  channel (601 of 940 after 16 iterations, run top-r4) and should be cut
-  back to M5 and M6. The new bump grid and the LVS fix of the merged GDS
+  channel (601 of 940 after 16 iterations; the route was stopped at 806
+  after 22, run top-r4) and should be cut back to M5 and M6. The new bump grid and the LVS fix of the merged GDS
   are in the flow but not yet measured at sign-off.
 - The partition's last slack misses. Its ECO stage stops on DRT-1231, and
   neither full rerouting nor rerouting the neighbours of changed cells ended
