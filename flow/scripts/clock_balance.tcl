@@ -74,7 +74,10 @@ proc report_balance {stage} {
 
 # DELAY BUFFERS
 # A delay buffer goes on a clock net next to its driver, and the net keeps
-# its name and its loads. Buffers are stacked on their driver when inserted,
+# its name and its loads, so the last buffer inserted drives the net's wire.
+# On a partition clock net that wire runs from the root to the clk pin; with
+# a BUFx4 last, the pin saw 233 ps of slew at the slow corner (run top-r4),
+# so partition clock nets take tree buffers throughout. Buffers are stacked on their driver when inserted,
 # so every count is taken after legalization, and after the global route
 # stage also after an incremental route.
 set delay_master BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)
@@ -108,12 +111,12 @@ proc settle {} {
 # many more as that step gives, rounded down, in up to four rounds. A first
 # buffer on a weak driver with a long wire can speed the net up, and the next
 # round then measures again.
-proc delay_toward {net measure target} {
+proc delay_toward {net measure target {master ""}} {
   set start [{*}$measure]
   set now $start
   set added 0
   for {set round 0} {$round < 4 && $target - $now >= 10.0} {incr round} {
-    delay_net $net
+    delay_net $net $master
     incr added
     settle
     set after [{*}$measure]
@@ -121,7 +124,7 @@ proc delay_toward {net measure target} {
     if {$step > 2.0} {
       set count [expr {int(floor(($target - $after) / $step))}]
       for {set index 0} {$index < $count} {incr index} {
-        delay_net $net
+        delay_net $net $master
       }
       incr added $count
       settle
@@ -205,9 +208,9 @@ proc balance_batch {axi_root} {
     incr added $count
   }
   dict for {slice arrival} $partitions {
-    set count [expr {int(round(($target - $arrival) / 26.0))}]
+    set count [expr {int(round(($target - $arrival) / 20.0))}]
     for {set index 0} {$index < $count} {incr index} {
-      delay_net [slice_clock_net $slice]
+      delay_net [slice_clock_net $slice] $::tree_master
     }
     incr added [expr {max($count, 0)}]
   }

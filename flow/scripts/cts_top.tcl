@@ -155,12 +155,12 @@ report_balance 6_1_cts_leaves
 # partitions follow them. The axi_clk tree then meets the core_clk tree.
 set target [tcl::mathfunc::max {*}[dict values [partition_arrivals slow]]]
 foreach slice $slices {
-  delay_toward [slice_clock_net $slice] [list slice_arrival $slice] $target
+  delay_toward [slice_clock_net $slice] [list slice_arrival $slice] $target $tree_master
 }
 delay_toward $top_clock [list mean_clock_arrival core_clk slow] $target
 set top [mean_clock_arrival core_clk slow]
 foreach slice $slices {
-  delay_toward [slice_clock_net $slice] [list slice_arrival $slice] $top
+  delay_toward [slice_clock_net $slice] [list slice_arrival $slice] $top $tree_master
 }
 delay_toward $axi_root [list mean_clock_arrival axi_clk slow] $top
 puts "clock: $delay_count delay buffers inserted"

@@ -119,25 +119,16 @@ foreach net {VDD VSS} {
 # PARTITION EDGES
 # The partition views leave a strip of about 0.4 um free along each edge,
 # where the first top route put M6 wires against the partition supply straps
-# and left 29 shorts and spacing faults. The lower six layers are closed over
-# each partition and 0.3 um beyond its three edges without pins.
-set edge_keepout 0.3
+# and left 29 shorts and spacing faults, all inside the partition outlines
+# (run top-r2). The lower six layers are closed over each partition outline.
+# An earlier version closed them 0.3 um beyond the three edges without pins
+# as well, and the route then left 601 faults against that band in the
+# column channel (run top-r4), so the obstruction ends at the outline.
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] / double($dbu) - $edge_keepout}]
-  set x_max [expr {[$box xMax] / double($dbu) + $edge_keepout}]
-  set y_min [expr {[$box yMin] / double($dbu)}]
-  set y_max [expr {[$box yMax] / double($dbu)}]
-  if {[$inst getOrient] eq "MX"} {
-    set y_max [expr {$y_max + $edge_keepout}]
-  } else {
-    set y_min [expr {$y_min - $edge_keepout}]
-  }
+  set box [[$block findInst $name] getBBox]
   foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
-      [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
 
