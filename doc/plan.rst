@@ -551,14 +551,18 @@ Top
   prune registers. A lane bit runs across the strip to the pins of
   ``u_slice0`` and ``u_slice1``, and from each drops on M7 over both rows to
   the matching pin of ``u_slice2`` or ``u_slice3``, with one repeater in the
-  row channel straight above that pin. Each repeater is fed from a buffer at
-  the strip edge in the same column, so that both wires run straight on M7.
+  row channel straight above that pin. The repeater is driven straight from
+  the north strip; a feed buffer at the strip edge in the same column was
+  tried and dropped, since the feed and repeater nets overflowed the row
+  channel (run top-g13).
 - Row channel: only repeaters, one for each partition pin that a net reaches
   across the channel. Nets in the west column and east strip cross no
   partition and have none.
-- Partition edges: the top keeps M1 to M6 0.3 um clear of each partition
-  edge without pins, because the partition views leave about 0.4 um free
-  there and the first top route shorted M6 wires to the partition straps.
+- Partition edges: the top closes M1 to M6 over each partition outline,
+  because the partition views leave about 0.4 um free inside their edges
+  and the first top route shorted M6 wires to the partition straps there
+  (run top-r2). A band 0.3 um beyond the edges was closed as well in run
+  top-r4 and took tracks from the column channel, so it was dropped.
 - South strip: the record writer and the fan-out to the register-bank pins,
   with the warp counts at its west end.
 - West column: the four destination banks stacked with their pins facing
