@@ -84,12 +84,21 @@ foreach bank $banks {
 }
 
 # ROWS AND TAPS
+# Rows shorter than 3 um are dropped. These are the 2.1 um left of the
+# column channel beside the partitions, inside the keep-out, which took 133
+# wire buffers (75 of them BUFx16f) on the nets from the north strip to the
+# row channel. The detailed router then left most of its faults within
+# 1.6 um of that channel: 704 of 806 after 22 iterations in run top-r4, and
+# 747 of 956 after 6 in probe top-r4p with the obstructions ending at the
+# partition outlines. Those nets now run on M7 over the partitions. The
+# crossing with the row channel keeps its rows for the clock root.
 set keepout 1.08
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $keepout \
-  -halo_width_y $keepout
+  -halo_width_y $keepout \
+  -row_min_width 3
 
 # CHANNELS
 # Channels take repeaters only. The global placer ignores soft blockages, so

@@ -58,21 +58,6 @@ detailed_placement -max_displacement $displacement
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
-
-# The column channel stays closed beside the partitions, where it is 4.32 um
-# wide. Opened, it took 133 wire buffers (75 of them BUFx16f) on the nets
-# from the north strip to the row channel, and the detailed router left most
-# of its faults within 1.6 um of that channel: 704 of 806 after 22
-# iterations in run top-r4, and 747 of 956 after 6 in probe top-r4p with the
-# obstructions ending at the partition outlines. Those nets run on M7 over
-# the partitions instead. The crossing with the row channel stays open for
-# the clock root.
-set column_left [[[$block findInst u_slice0] getBBox] xMax]
-set column_right [[[$block findInst u_slice1] getBBox] xMin]
-foreach slice {u_slice0 u_slice2} {
-  set box [[$block findInst $slice] getBBox]
-  odb::dbBlockage_create $block $column_left [$box yMin] $column_right [$box yMax]
-}
 estimate_parasitics -placement
 
 # CHANNEL REPEATERS
