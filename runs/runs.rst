@@ -103,8 +103,13 @@ top-g13     eb85879  global route  -572.0   -712.9   -130.8  2,288    -      -  
 top-p13     b974b19  placement     +1.3     0        -       -        -      -          no feeds, no repeaters in the west column and east strip
 top-c13     b974b19  tree          -58.3    -0.51    +6.6    -        -      4,275 um2  leaf balance (1,214 delay buffers); partitions within 3 ps of the top registers at SS
 top-r4      22b8efa  GR, repair    -399.3   -9.33    -7.0    283      -      4,965 um2  clock balance again after global route (1,492 buffers); lane_data[52] detours; clean-clone make signoff; detailed route stopped at 806 violations after 22 iterations
+top-c14     be4aecf  tree          -17.1    -0.05    +7.1    -        -      4,121 um2  partition clock nets delayed with BUFx12 (3 to 7 each); partitions within 4.7 ps of the top registers at SS; hold buffers 4.8%; global route stopped after probe top-r4p
+top-r4p     be4aecf  probe route   -        -        -       -        851    -          top-r4's global route with the obstructions at the partition outlines: 17,024, 3,412, 2,683, 1,063 to 851 violations after 10 iterations, 747 of 956 within 1.6 um of the column channel; stopped
+top-p14     24e9a68  placement     -        -        -       -        -      -          column channel closed by a placement blockage: check_placement failed on the 1,456 taps inside it (DPL-0033)
+top-p15     8ed1538  placement     +7.2     0        -       -        -      -          rows under 3 um dropped: no cells in the column channel beside the partitions; 964 channel repeaters
+top-c15     8ed1538  tree          -35.0    -0.32    -68.2   -        -      4,126 um2  south-strip leaf buffers driven over u_slice2 from the row channel (135 ps at FF on placement estimates); 36 hold endpoints; hold buffers 4.2%
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12) and ``top_second_pass.rst`` (runs top-p12 to top-r4). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4) and ``top_third_pass.rst`` (runs top-c14 on). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.

@@ -1,0 +1,76 @@
+Top third pass: partition edges, column channel and partition clock nets (runs top-c14 on)
+==========================================================================================
+
+The second pass (``top_second_pass.rst``) stopped in the top's detailed
+route at 806 violations after 22 iterations. This pass reads the causes in
+the router's reports and changes the floorplan and the tree stage for them.
+
+Partition-edge obstructions
+---------------------------
+
+The second pass closed M1 to M6 over each partition and 0.3 um beyond its
+three edges without pins. All 29 faults of the first routed top (top-r2)
+lay inside the partition outlines, in the 0.4 um strip that the partition
+view leaves free:
+
+.. code-block:: text
+
+   Short  (123.319, 191.04)  M6  inst:u_slice1 net:net10169     u_slice1 starts at x = 122.928
+   Short  (115.573, 142.528) M6  inst:u_slice0 net:u_writer/net9060
+
+so the band beyond the edges was not needed, and in top-r4 it drew 601 of
+940 faults (M2 to M6 wires between x = 122.628 and 122.928). From commit
+be4aecf the obstructions end at the partition outlines.
+
+Probe top-r4p took top-r4's global-route database, replaced its 24
+obstructions by those of be4aecf (``flow/probes/obstructions_at_outline.tcl``)
+and ran the flow's detailed route on 8 threads. It went 17,024, 3,412,
+2,683, 1,063, 978, 956, 917, 900, 868 and 851 violations in its first ten
+iterations, no better than top-r4 (19,222, 4,671, 3,390, 1,752), and was
+stopped. Of the 956 markers after the sixth iteration, 747 lay within
+1.6 um of the column channel, most of them M4 and M6 wires from the channel
+running up to 2 um into ``u_slice1``:
+
+.. code-block:: text
+
+   Short  srcs: inst:u_slice1 net:net10142  (123.349, 185.664) - (124.971, 185.696) on M6
+   Short  srcs: net:VSS net:net11615        (123.360, 191.552) - (123.947, 191.584) on M6
+
+Column channel
+--------------
+
+The nets in those markers are driven by wire buffers that the resizer put in
+the column channel, on the way from the north strip to the channel repeaters
+in the row channel:
+
+.. code-block:: text
+
+   net10142   place11113/Y (163.73, 260.55)  ->  wire12660/A BUFx16f (120.53, 183.60)
+   net11615   wire12586/Y BUFx16f (119.83, 197.37)  ->  channel_repeater_824/A (52.97, 130.95),
+                                                       channel_repeater_823/A (149.26, 131.49)
+
+After the keep-out of 1.08 um on each side, the channel keeps a row of
+2.1 um, which held 133 signal cells in top-r4 (75 of them BUFx16f) besides
+its 1,456 taps. A placement blockage over it failed the placement check on
+those taps (top-p14, DPL-0033), so from commit 8ed1538 the floorplan drops
+rows shorter than 3 um (``tapcell -row_min_width``), which are exactly those
+of the column channel beside the partitions. The crossing with the row
+channel keeps its rows for the clock root. Placement then left no cell in
+the column channel beside the partitions and read +7.2 ps (top-p15).
+
+Without those rows the tree builder can no longer put a buffer between the
+row channel and the south strip. The south-strip leaf buffers hang on a
+level-4 buffer in the row channel, about 105 um north of them over
+``u_slice2``, and the tree stage read that wire at 135 ps at FF on placement
+estimates (M5 values for clock wires). The tree stage ended at -35.0 ps
+setup and -68.2 ps hold on 36 endpoints (top-c15), against -17.1 ps and
++7.1 ps with the rows (top-c14). The balance after global route works on the
+routed wires.
+
+Partition clock nets
+--------------------
+
+In top-r4 the last delay buffer on each partition clock net was a BUFx4 at
+the root, driving the whole wire to the clk pin (233 ps of slew at SS).
+From commit be4aecf the partition clock nets take BUFx12 tree buffers, in
+the tree stage and in the balance after global route.
