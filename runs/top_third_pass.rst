@@ -74,3 +74,38 @@ In top-r4 the last delay buffer on each partition clock net was a BUFx4 at
 the root, driving the whole wire to the clk pin (233 ps of slew at SS).
 From commit be4aecf the partition clock nets take BUFx12 tree buffers, in
 the tree stage and in the balance after global route.
+
+Global route and repair (top-r5)
+--------------------------------
+
+The first global route of top-c15 left an overflow of 519 (363 on M6) and
+read -380.8 ps setup, on lane bits to the south row, and -90.9 ps hold. The
+two clock batches on the routed wires then added 1,782 and 555 delay
+buffers and moved the top registers to a mean of 860 ps at SS (782 to
+987 ps after the first batch, target 849 ps), with the partitions within
+13.4 ps of them at SS and 11.4 ps at FF. After the batches the stage read
+-492.4 ps setup and -132.2 ps hold on 1,084 endpoints. The hold misses are
+the south-strip registers behind the long leaf wire from the row channel,
+taking data from registers whose leaves are short.
+
+Setup repair took the worst path to -571.2 ps. It runs from the core reset
+synchronizer in the west column to a prune answer register in the north
+strip, and crosses the row channel three times:
+
+.. code-block:: text
+
+   u_core_reset_sync/_4_   AO21x2   (2.2, 134.7)   west column
+   place10505              BUFx5    (19.7, 53.7)
+   place10497              BUFx5    (86.3, 25.4)   south strip, 47 loads
+   channel_repeater_157    BUFx4    (83.4, 130.9)  row channel    549.5 ps
+   u_prune/_294_           AND2x4   (86.9, 236.2)  north strip
+   place9720               BUFx3    (25.2, 115.3)  west column, south half
+   channel_repeater_173    BUFx4    (79.5, 130.9)  row channel
+   u_prune/g_answer[2].answer_slot_q[1]/D          north strip
+
+The reset buffer tree that repair builds mixes north-strip and south-strip
+loads, and a repair buffer on the prune answer is placed south of the row
+channel, so both nets go through channel repeaters. In top-r4 the worst
+path after repair was a lane bit (``lane_data[52]``, -399.3 ps); whether
+closing the column channel made these reset and prune nets worse was not
+measured on top-r4's database.
