@@ -96,8 +96,8 @@ $(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_1_cts.odb flow/scripts/groute_repair
 	$(call TOP_STAGE,flow/scripts/groute_repair_top.tcl,6_2_groute,6)
 	$(call TOP_STAGE,flow/scripts/cell_report.tcl,6_2_cells,4) STAGE_DB=6_2_groute.odb
 
-$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route.tcl $(TOP_BACK_END)
-	$(call TOP_STAGE,flow/scripts/route.tcl,6_3_route,12)
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route_top.tcl flow/scripts/route.tcl $(TOP_BACK_END)
+	$(call TOP_STAGE,flow/scripts/route_top.tcl,6_3_route,12) ROUTE_END_ITER=30
 
 # ECO ROUND
 # As in the partition, the last setup and hold misses of the routed database
