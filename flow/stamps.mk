@@ -5,10 +5,13 @@
 STAMP_DIR := build/stamps
 stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sum,$(1)))
 
+# The sign-off steps run side by side and each checks the same stamps, so
+# each writes its checksum to a file of its own (the shell's process id) and
+# a changed stamp is replaced in one rename.
 $(STAMP_DIR)/%.sum: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 .PHONY: FORCE
 FORCE:

@@ -109,3 +109,39 @@ channel, so both nets go through channel repeaters. In top-r4 the worst
 path after repair was a lane bit (``lane_data[52]``, -399.3 ps); whether
 closing the column channel made these reset and prune nets worse was not
 measured on top-r4's database.
+
+After repair the stage ended at -458.2 ps setup on 272 endpoints (TNS
+-16.78 ns) and -1.5 ps hold on 2 endpoints, with 91 slew misses, 37,024
+cells (5,057 um2), hold buffers 7.0% of the cell area and SLVT 5.6% of the
+cells (top-r5). Hold repair took 309 buffers and 38 resizes to bring the
+south-strip registers from -135.3 ps to +10.0 ps. The worst setup paths
+are the prune answer registers of ``u_slice2`` (-458.2 ps) and the enables
+of the writer's output clock gates (-415.4 ps). The stage's last congestion
+report, written during the clock batches, lists 661 gcells with a total
+overflow of 826; the incremental routes after repair write none.
+
+Detailed route (top-r5)
+-----------------------
+
+The detailed route of top-r5 runs on 12 threads with at most 30
+iterations (``flow/scripts/route_top.tcl``). It went 17,268, 4,336, 3,027,
+628, 428, 403 and then stayed at 381 for three iterations, against 15,767,
+2,895, 2,001 and 166 in top-r2 and 1,063 after four in probe top-r4p. Of
+the 403 markers after the sixth iteration, 328 lie within 1.6 um of the
+column channel and 226 of those at its north end (x 110 to 125 um, y 215
+to 240 um): spacing faults between top wires in the north strip just above
+the channel mouth, and M2 and M3 wires inside the free strip along the
+east edge of ``u_slice0`` (x = 118.176 um, the edge of the view's
+obstruction, at y = 229 um), inside the top's own obstruction over the
+partition:
+
+.. code-block:: text
+
+   Metal Spacing  srcs: inst:u_slice0 net:net11625  (118.176, 228.762) - (118.183, 228.780) on M2
+   Metal Spacing  srcs: net:net10386 net:net18052   (118.643, 235.656) - (118.651, 235.674) on M2
+
+The column channel carries no cells now but still carries wires on M2 to
+M6 beside the partitions, and the router crowds them at the channel mouth.
+Closing M1 to M6 over the column channel beside the partitions, as over the
+partitions themselves, would leave it to M7 like the array; this is not
+yet tried.
