@@ -145,3 +145,12 @@ M6 beside the partitions, and the router crowds them at the channel mouth.
 Closing M1 to M6 over the column channel beside the partitions, as over the
 partitions themselves, would leave it to M7 like the array; this is not
 yet tried.
+
+The route ended at its 30th iteration with 54 violations (101 after the
+29th), after 85 minutes on 12 threads. Of the 54, 38 are M6 shorts, 16 of
+them against the partition obstructions, and they lie at the edges of the
+column channel beside the north row (y 160 to 230 um) and over the east
+edge of ``u_slice0``. No antenna violation was left. On the extraction the
+flow SDC reads -383.1 ps setup (TNS -12.26 ns, 235 endpoints) and -18.8 ps
+hold (137 endpoints), with 130 slew misses and hold buffers at 7.0% of the
+cell area. The layout picture ``hrm_top_route.png`` is of this run.

@@ -10,7 +10,7 @@ macros each) under a top level (`hrm_top`) that holds the lane distributor,
 the launch table with four destination banks, the record writer, the
 AXI4-Lite registers and the test and BIST control.
 
-![routed hrm_top: four partitions in a 2x2 array, top logic in the strips](runs/hrm_top_route.png)
+![routed hrm_top (run top-r5): four partitions in a 2x2 array, top logic in the strips](runs/hrm_top_route.png)
 
 The block is **not signed off**. Both levels are synthesized at full size and
 placed on the designed floorplan within 5% of the period at SS. The
