@@ -103,8 +103,9 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route_top.t
 # As in the partition, the last setup and hold misses of the routed database
 # are repaired in place. With nothing to repair the database is written
 # unchanged.
-$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl $(TOP_BACK_END)
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl $(TOP_BACK_END)
 	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,6)
+	$(call TOP_STAGE,flow/scripts/net_names.tcl,6_4_names,4)
 
 # FILL, NETLIST AND GDS
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb flow/scripts/final.tcl $(TOP_BACK_END)
