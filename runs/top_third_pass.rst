@@ -154,3 +154,19 @@ edge of ``u_slice0``. No antenna violation was left. On the extraction the
 flow SDC reads -383.1 ps setup (TNS -12.26 ns, 235 endpoints) and -18.8 ps
 hold (137 endpoints), with 130 slew misses and hold buffers at 7.0% of the
 cell area. The layout picture ``hrm_top_route.png`` is of this run.
+
+Comparison with the column channel open (top-r5c)
+-------------------------------------------------
+
+The tree stage of be4aecf, with the column channel rows kept, was run again
+in a separate build and reproduced top-c14 exactly (-17.14 ps, +7.06 ps,
+hold buffers 4.8%). Taken through the same global-route stage it ended at
+-406.1 ps setup on 197 endpoints (TNS -11.39 ns) and -12.1 ps hold, SLVT
+6.1%, 36,725 cells, the stage taking 108 minutes. Its worst paths are lane
+bits to the south row (``u_slice3/lane_data[31]``) and the scan enables of
+the writer's hold clock gates; no prune answer register is among its five
+worst. With the column channel closed (top-r5) the worst slack after
+repair is 52.1 ps lower and the worst path moves from a lane bit to the
+prune answers of ``u_slice2``; the closed channel also let the detailed
+route come down to 54 violations, where top-r4 and probe top-r4p stayed
+above 800. This comparison was not routed.
