@@ -170,3 +170,30 @@ repair is 52.1 ps lower and the worst path moves from a lane bit to the
 prune answers of ``u_slice2``; the closed channel also let the detailed
 route come down to 54 violations, where top-r4 and probe top-r4p stayed
 above 800. This comparison was not routed.
+
+Sign-off (make signoff of cfd0d36)
+----------------------------------
+
+``make signoff TOP_RECORD=--record`` in a clean clone (partition built
+there from an earlier clean checkout, unchanged since) gave:
+
+- Partition: ``hrm_slice`` SIGNOFF OPEN, 26 pass, only slack open
+  (-1.2 ps setup, -2.8 ps hold), 15.61 mW, IR 0.47% (slice-s10);
+  ``hrm_slice-shift`` OPEN, 5.87 mW, IR 0.10% (slice-s11). The lock check
+  is N/A in the clone, which has no locked limits beside it.
+- Top: ``hrm_top`` SIGNOFF FAIL, 17 pass (top-s2): setup -389.6 ps func SS
+  on 233 endpoints, hold -18.8 ps func FF, shift and capture hold -545 and
+  -646 ps, port skew 105.3 ps func and 548 ps capture, clock slew 329 ps,
+  130 slew misses, 67 router markers (51 M6 shorts), one LVS short
+  (VDD to VSS through channel_net_29), DRC 0 violations (top-d2). Power,
+  IR and levels could not read ``build/hrm_slice/signoff/report.json``,
+  which the partition run beside it had just emptied; this is a fault of
+  running the two levels side by side, not of the design.
+- ``hrm_top-shift`` was stopped by the kernel for lack of memory with six
+  sign-off steps side by side; run again on its own (top-s2s): SIGNOFF FAIL,
+  74.0 mW (65.1 mW of it the macros' views), IR 1.56%.
+- checks-sim pass (scan shift through 8 chains, BIST, four-state reset on
+  the final netlists), targets pass, flat timing FAIL (func setup -416.2 ps
+  SS, 513 endpoints; shift hold -545.2 ps, capture hold -556.3 ps SS).
+- ``runs/signoff.csv`` now holds ``hrm_top`` and ``hrm_top-shift`` rows
+  from top-s2 and top-s2s.
