@@ -111,6 +111,8 @@ top-c15     8ed1538  tree          -35.0    -0.32    -68.2   -        -      4,1
 top-r5      8ed1538  GR, repair    -458.2   -16.78   -1.5    -        -      5,057 um2  clock batches 1,782 and 555 buffers, latency 860 ps at SS; worst a prune answer register fed through the reset tree and three channel crossings; 272 endpoints; hold buffers 7.0%, SLVT 5.6%, 37,024 cells; clean-clone make signoff
 top-r5c     be4aecf  GR, repair    -406.1   -11.39   -12.1   -        -      5,036 um2  comparison: the tree of top-c14 (column channel rows kept) through the same GR stage; worst a lane bit to u_slice3, no prune path among the five worst; 197 endpoints; SLVT 6.1%
 top-r5      844da6b  routed, final -383.1   -12.26   -18.8   -        54     5,057 um2  detailed route capped at 30 iterations (85 min on 12 threads): 17,268 to 381 after 9, 101 after 29, 54 at the end, mostly M6 at the column channel edges beside the north row; flow SDC on the extraction at SS and FF; 235 setup and 137 hold endpoints, 130 slew misses
+top-s2      cfd0d36  sign-off run  -389.6   -        -18.8   -        67     5,057 um2  make signoff with TOP_RECORD=--record: SIGNOFF FAIL, 17 pass; DRC 0 (top-d2); one LVS short; power, IR and levels read the partition report while the partition run had emptied it
+top-s2s     cfd0d36  sign-off run  -        -        -       -        -      -          shift workload, run alone after the kernel stopped it for memory in make signoff: SIGNOFF FAIL; 74.0 mW, IR 1.56%
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3

@@ -13,16 +13,15 @@ AXI4-Lite registers and the test and BIST control.
 ![routed hrm_top (run top-r5): four partitions in a 2x2 array, top logic in the strips](runs/hrm_top_route.png)
 
 The block is **not signed off**. Both levels are synthesized at full size and
-placed on the designed floorplan within 5% of the period at SS. The
-partition is routed to GDS, and its sign-off runs on both workloads
-(`SIGNOFF OPEN`) leave only slack open, by 1.2 ps of setup and 2.8 ps of
-hold. The top was routed to GDS once (29 router faults left), and its first
-sign-off run failed on its clock tree, lane repeaters, routing at the
-partition edges, IR (1.834% against 1.8%), LVS and equivalence (run top-s1).
-A second pass with a new clock structure and fixes for each of these
-reached global route with setup still 399 ps short on one lane bit (run
-top-r4, [runs/top_second_pass.rst](runs/top_second_pass.rst)). Every miss
-is listed in `signoff/pending`.
+placed on the designed floorplan. The partition is routed to GDS, and its
+sign-off runs on both workloads (`SIGNOFF OPEN`, runs slice-s10 and
+slice-s11) leave only slack open, by 1.2 ps of setup and 2.8 ps of hold.
+The top's third pass is routed to GDS with 67 router markers left after a
+30-iteration cap, DRC clean, and its sign-off (`SIGNOFF FAIL`, run top-s2)
+misses setup by 389.6 ps, hold by 18.8 ps in func and up to 646 ps in
+capture, clock skew and slew, one LVS short and 130 slew limits
+([runs/top_third_pass.rst](runs/top_third_pass.rst)). Every miss is listed
+in `signoff/pending`.
 
 The RTL is frozen at commit 611d05e. The top's remaining misses are in its
 clock tree, repeaters and routing, and none of the runs since that commit
