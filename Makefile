@@ -58,18 +58,22 @@ handoff: slice-gds slice-abstract top-gds top-views
 # Both levels from their sources to GDS, ECOs included, then the sign-off
 # command on each level and the project's own checks. Every step runs even
 # when an earlier one fails, and the target fails at the end if any did. The
-# sign-off runs and the simulations go four at a time: with all six side by
+# sign-off runs and the simulations go three at a time: with all six side by
 # side the machine's 47 GB ran out and the kernel stopped the top's
-# shift-workload run. The flat timing and the targets follow, since they read
-# the sign-off runs' results.
+# shift-workload run. The partition's runs go first, because the top's
+# power, IR and levels checks read the partition's report, which a partition
+# run empties while it works (run top-s2). The flat timing and the targets
+# follow, since they read the sign-off runs' results.
 SIGNOFF_STATUS := build/signoff_status.txt
-SIGNOFF_RUNS := top-signoff top-signoff-shift top-drc slice-signoff slice-signoff-shift checks-sim
+SIGNOFF_SLICE_RUNS := slice-signoff slice-signoff-shift checks-sim
+SIGNOFF_RUNS := top-signoff top-signoff-shift top-drc
 SIGNOFF_CHECKS := flat-timing targets
 
 signoff:
 	$(MAKE) handoff
 	rm -f $(SIGNOFF_STATUS)
-	$(MAKE) -j 4 $(addprefix signoff-step-,$(SIGNOFF_RUNS))
+	$(MAKE) -j 3 $(addprefix signoff-step-,$(SIGNOFF_SLICE_RUNS))
+	$(MAKE) -j 3 $(addprefix signoff-step-,$(SIGNOFF_RUNS))
 	$(MAKE) $(addprefix signoff-step-,$(SIGNOFF_CHECKS))
 	cat $(SIGNOFF_STATUS)
 	! grep -q FAIL $(SIGNOFF_STATUS)

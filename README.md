@@ -137,7 +137,7 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3.
 | `make bench` | `signoff run` of the design and bench checks on the RTL |
 | `make slice-place` | partition from synthesis through placement, a database a stage in `build/hrm_slice/` |
 | `make top-place` | top level through placement in `build/hrm_top/` (needs the partition views) |
-| `make signoff` | both levels to GDS, the sign-off run of each level on both workloads, the top DRC run and the own checks, the sign-off steps four at a time; fails if any step fails. `TOP_RECORD=--record` writes the top's figures to `runs/signoff.csv` for a layout that is kept |
+| `make signoff` | both levels to GDS, the sign-off run of each level on both workloads, the top DRC run and the own checks, the partition sign-off steps first, then the top's, three at a time; fails if any step fails. `TOP_RECORD=--record` writes the top's figures to `runs/signoff.csv` for a layout that is kept |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `.ci/run` | the landing checks, about 10 to 16 minutes on 8 threads |
 
