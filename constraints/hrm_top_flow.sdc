@@ -67,10 +67,15 @@ set_output_delay {*}$outside_axi -max 1220 $responses
 set_output_delay {*}$outside_axi -min 0 $responses
 
 # RESETS AND BIST START
-# Each of these pins only feeds a two-flop synchronizer while test_mode is 0. Bound the wire to
-# one core period and drop the hold check, which a synchronizer does not need.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n axi_rst_n mbist_en}]
-set_false_path -hold -from [get_ports {core_rst_n axi_rst_n mbist_en}]
+# While test_mode is 0 each of these pins only feeds a two-flop synchronizer, which needs no
+# hold check. In capture the reset pins act on the registers directly, as data on scan_clk0
+# with the delays below (capture SDC), and there they hold: with the hold check dropped here,
+# axi_rst_n missed hold by 12.8 ps at FF in capture (top-s10). The flow therefore times the
+# reset pins as capture does, and mbist_en as func does.
+set_input_delay {*}$outside -max 500 [get_ports {core_rst_n axi_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports mbist_en]
+set_false_path -hold -from [get_ports mbist_en]
 
 # TEST PORTS
 set_output_delay {*}$outside -max 500 [get_ports {mbist_done mbist_fail}]

@@ -243,6 +243,13 @@ proc trunk_branches {} {
   return $branches
 }
 
+# Each register is measured at the clock edge that it acts on, as the port
+# skew check of sign-off measures it: the scan-out lockup latches open on the
+# falling edge, which reaches them later than the rising edge through the
+# clock mux and the delay buffers. Measured at the rising edge, the east
+# trunk that clocks only scan_lockup_0 and scan_lockup_5 read 531.3 ps on the
+# routed top-r12 and was balanced to the latest branch, while the latches
+# opened 88.5 ps after the mean arrival of the port registers (top-s10).
 proc register_arrivals {} {
   sta::worst_slack_cmd max
   set found {}
@@ -251,7 +258,12 @@ proc register_arrivals {} {
     if {$iterm eq "NULL"} {
       continue
     }
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex $vertex $edge]
     if {[dict size $times] > 0} {
       set corners [lindex [dict values $times] 0]
       if {[dict exists $corners slow]} {
