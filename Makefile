@@ -66,7 +66,7 @@ handoff: slice-gds slice-abstract top-gds top-views
 SIGNOFF_STATUS := build/signoff_status.txt
 SIGNOFF_SLICE_RUNS := slice-signoff slice-signoff-shift checks-sim
 SIGNOFF_RUNS := top-signoff top-signoff-shift top-drc
-SIGNOFF_CHECKS := flat-timing targets
+SIGNOFF_CHECKS := flat-timing targets scan-path-proof
 
 signoff:
 	$(MAKE) handoff

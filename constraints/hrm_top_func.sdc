@@ -81,3 +81,13 @@ set_input_delay {*}$outside -max 500 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 100 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# SCAN LINKS
+# scan_en is 0 in this mode, and a scan flop ignores SI while SE is 0. The scan outputs of the
+# partitions reach scan inputs only: the next partition's scan_in, which inside reaches only SI
+# pins, and the SI pins of the top segment's first flops. The partition views keep the setup
+# arc of scan_in whatever scan_en is, so without this exception the links were timed at the core
+# period from the falling edge of the partitions' lockup latches (top-s10: -51.6 ps from
+# u_slice1 into u_slice2). scripts/scan_path_proof.py proves these facts on the final netlists
+# of both levels (make scan-path-proof). Shift and capture time the links.
+set_false_path -through [get_pins {u_slice*/scan_out*}]

@@ -79,3 +79,35 @@ macros passes clean and with the three injected faults. Flat timing ran
 there too, in 8 sessions over 115,152 cells with every net annotated, and
 failed all 8: func setup -289.2 ps at SS on lanes to the south row, and hold
 -388.5 ps at SS in shift and capture from the skew of the top's clock tree.
+
+Proof of the scan-link false path
+---------------------------------
+
+``scripts/scan_path_proof.py`` (``make scan-path-proof``) proves the false
+path through the partitions' scan outputs that the func and mbist SDCs
+declare: every load reached from a partition scan output in the top netlist,
+through buffers and inverters, is an SI pin of a scan flop or a partition's
+``scan_in``; every load of ``scan_in`` inside the partition is an SI pin; the
+SE pin of each of those flops and each partition's ``scan_en`` comes from the
+``scan_en`` port through buffers and an even number of inverters; the kit's
+next-state function of each scan flop master met does not depend on SI with
+SE at 0 (all input values tried); and both SDCs hold ``scan_en`` at 0 and
+carry the exception. On the final netlists of top-r12 and slice-r12 it
+printed ``PROVEN: 32 partition scan outputs reach scan inputs only, 8 scan_in
+bits of hrm_slice reach 8 scan flop inputs only, 3 scan flop masters ignore
+SI with SE at 0``. Each damaged input below, in a build-folder copy, gave
+``NOT PROVEN`` and exit 1:
+
+================================================ ===========================================================
+damaged input                                    result
+================================================ ===========================================================
+top netlist with the net of ``u_slice1``         ``partition_pin_net_178 reaches
+``scan_out[7]`` also on the D pin of             u_axi/ar_pending_q$_SDFF_PN0_/D (SDFHx2_ASAP7_75t_R),
+``u_axi/ar_pending_q``                           which is not a scan input``
+partition netlist with the SE pin of             ``hrm_slice: landed_words[501]$_DFF_P_/SE is not held at 0
+``landed_words[501]`` behind an inverter         by scan_en``
+a copy of the kit's RVT sequential Liberty with  ``SDFHx2_ASAP7_75t_R takes SI with SE at 0: (!D * !SE) +
+SI in the SE-low term of SDFHx2's next state     (SI * !SE) + (SE * !SI)``
+func SDC without the exception                   ``bad_func.sdc has no false path through the partition scan
+                                                 outputs``
+================================================ ===========================================================
