@@ -83,11 +83,12 @@ set_output_delay {*}$outside -max 100 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # SCAN LINKS
-# scan_en is 0 in this mode, and a scan flop ignores SI while SE is 0. The scan outputs of the
-# partitions reach scan inputs only: the next partition's scan_in, which inside reaches only SI
-# pins, and the SI pins of the top segment's first flops. The partition views keep the setup
-# arc of scan_in whatever scan_en is, so without this exception the links were timed at the core
-# period from the falling edge of the partitions' lockup latches (top-s10: -51.6 ps from
-# u_slice1 into u_slice2). scripts/scan_path_proof.py proves these facts on the final netlists
-# of both levels (make scan-path-proof). Shift and capture time the links.
-set_false_path -through [get_pins {u_slice*/scan_out*}]
+# scan_en is 0 in this mode, and a scan flop ignores SI while SE is 0. The scan outputs of
+# u_slice0 to u_slice2 reach scan inputs only: the next partition's scan_in, which inside
+# reaches only SI pins. The partition views keep the setup arc of scan_in whatever scan_en is,
+# so without this exception the links were timed at the core period from the falling edge of
+# the partitions' lockup latches (top-s10: -51.6 ps from u_slice1 into u_slice2).
+# scripts/scan_path_proof.py proves these facts on the final netlists of both levels (make
+# scan-path-proof). u_slice3's scan outputs stay timed: some of them enter the top segment on
+# axi_clk registers, and a crossing keeps its bound. Shift and capture time every link.
+set_false_path -through [get_pins {u_slice0/scan_out* u_slice1/scan_out* u_slice2/scan_out*}]

@@ -112,8 +112,13 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route_top.t
 # As in the partition, the last setup and hold misses of the routed database
 # are repaired in place. With nothing to repair the database is written
 # unchanged.
+# The top's threshold swaps take up to 300 missing endpoints in two rounds:
+# the flow SDC still times the scan links between partitions at the core
+# period, and the lane bits into the south row miss behind hold buffers that
+# global-route repair put on their port nets, which hold by 89 ps at FF once
+# routed (top-r13, trv_data[497] into u_slice1).
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl $(TOP_BACK_END)
-	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,6)
+	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,6) ECO_SWAP_ENDPOINTS=300 ECO_SWAP_ROUNDS=2
 	$(call TOP_STAGE,flow/scripts/net_names.tcl,6_4_names,4)
 
 # FILL, NETLIST AND GDS

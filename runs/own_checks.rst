@@ -92,7 +92,11 @@ SE pin of each of those flops and each partition's ``scan_en`` comes from the
 ``scan_en`` port through buffers and an even number of inverters; the kit's
 next-state function of each scan flop master met does not depend on SI with
 SE at 0 (all input values tried); and both SDCs hold ``scan_en`` at 0 and
-carry the exception. On the final netlists of top-r12 and slice-r12 it
+carry the exception through partition scan outputs only. The exception names
+the scan outputs of ``u_slice0`` to ``u_slice2``: in its first form it also
+named ``u_slice3``'s, whose links into the top segment include two crossings
+into ``axi_clk`` registers, and sign-off's ``constrained`` check failed on
+them for want of a bound (run top-s11 on top-r13). On the final netlists of top-r12 and slice-r12 it
 printed ``PROVEN: 32 partition scan outputs reach scan inputs only, 8 scan_in
 bits of hrm_slice reach 8 scan flop inputs only, 3 scan flop masters ignore
 SI with SE at 0``. Each damaged input below, in a build-folder copy, gave
@@ -109,5 +113,7 @@ partition netlist with the SE pin of             ``hrm_slice: landed_words[501]$
 a copy of the kit's RVT sequential Liberty with  ``SDFHx2_ASAP7_75t_R takes SI with SE at 0: (!D * !SE) +
 SI in the SE-low term of SDFHx2's next state     (SI * !SE) + (SE * !SI)``
 func SDC without the exception                   ``bad_func.sdc has no false path through the partition scan
-                                                 outputs``
+                                                 outputs`` (the wording of the first version of the script)
+func SDC with ``u_axi/*`` added to the exception ``bad_func2.sdc: u_axi/* in the false path is not a
+                                                 partition's scan outputs``
 ================================================ ===========================================================

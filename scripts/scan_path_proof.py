@@ -18,7 +18,8 @@ register. This script proves that from the netlists and the kit's Liberty:
 4. For each scan flop master met, the next-state function that the kit's
    Liberty gives does not depend on SI while SE is 0 (all values of the
    other inputs tried).
-5. Each SDC named holds scan_en at 0 and carries the false path.
+5. Each SDC named holds scan_en at 0 and carries the false path, through
+   the scan outputs of partitions whose outputs step 1 covers.
 
 Anything the script cannot parse, or a step that finds nothing to check,
 fails the proof. Exit status 0 means proven, 1 means not proven.
@@ -410,9 +411,14 @@ def prove(args):
             text = stream.read()
         if not re.search(r"^set_case_analysis 0 \[get_ports scan_en\]\s*$", text, re.M):
             raise ProofError("%s does not hold scan_en at 0" % path)
-        if not re.search(r"^set_false_path -through \[get_pins \{u_slice\*/scan_out\*\}\]\s*$", text, re.M):
-            raise ProofError("%s has no false path through the partition scan outputs" % path)
-        lines.append("%s: scan_en held at 0, false path through u_slice*/scan_out*" % path)
+        match = re.search(r"^set_false_path -through \[get_pins \{([^}]*)\}\]\s*$", text, re.M)
+        if not match:
+            raise ProofError("%s has no false path through partition scan outputs" % path)
+        for pattern in match.group(1).split():
+            found = re.match(r"^(\w+)/scan_out\*$", pattern)
+            if not found or found.group(1) not in partitions:
+                raise ProofError("%s: %s in the false path is not a partition's scan outputs" % (path, pattern))
+        lines.append("%s: scan_en held at 0, false path through %s" % (path, match.group(1)))
     return lines, links, inner_sinks, masters
 
 

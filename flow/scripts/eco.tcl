@@ -191,9 +191,20 @@ proc swap_paths {side margin chooser} {
   return $kept
 }
 
+# The setup swaps take the worst 100 endpoints in one round, one family step
+# a cell. A level can allow more missing endpoints (ECO_SWAP_ENDPOINTS) and
+# more rounds (ECO_SWAP_ROUNDS), so that a cell can go from R to SL.
+set swap_endpoints [expr {[info exists ::env(ECO_SWAP_ENDPOINTS)] ? $::env(ECO_SWAP_ENDPOINTS) : 100}]
+set swap_rounds [expr {[info exists ::env(ECO_SWAP_ROUNDS)] ? $::env(ECO_SWAP_ROUNDS) : 1}]
 set swaps 0
-if {$setup_misses > 0 && $setup_misses <= 100} {
-  incr swaps [swap_paths max 0 {family_swap 1}]
+if {$setup_misses > 0 && $setup_misses <= $swap_endpoints} {
+  for {set round 0} {$round < $swap_rounds} {incr round} {
+    set step [swap_paths max 0 {family_swap 1}]
+    incr swaps $step
+    if {$step == 0} {
+      break
+    }
+  }
 }
 if {$hold_misses <= 100 && [short_endpoints min 8] > 0} {
   incr swaps [swap_paths min 8 {family_swap -1}]
