@@ -25,8 +25,98 @@ buffer_ports -inputs -outputs
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# LANE DROPS
+# Each lane bit feeds the same pin of all four partitions, and the south row
+# is mirrored about x, so its lane pins lie on the south edge of the array,
+# each straight below its north twin. Left to itself, the placer's timing
+# repair buffered these nets before the channel repeaters were added and ran
+# the south drops round the array through the east strip: in top-r12,
+# trv_data[251] went from its port buffer at x 125 um to x 174 um in the
+# north strip, down the east strip at x 215 um and back along the south strip
+# to the pins at x 77 and 173 um, about 400 um of wire, and missed setup by
+# 87.7 ps (top-s10). As the plan draws it, each bit is spread in the north
+# strip to a drop buffer above each north pin, which drives that pin and a
+# straight M7 drop over both rows to the twin pin in the south strip. In the
+# kit's RC 200 um of M7 is about 2.5 kOhm and 29 fF, some 35 ps of wire with
+# a strong driver, so the drop takes a BUFx12f and no repeater. The same
+# drops detoured in the global route of probe top-g22, when the router gave
+# M7 over the partitions half its tracks (top_sixth_pass.rst); the top's own
+# abstract has since given them back. The lane pins stand 0.096 um apart, so
+# the 0.972 um buffers are staggered over 36 rows. Over twelve rows they
+# filled 85% of each row above the pins, and their switching current dropped
+# VDD by 2.09% there on the sustained workload against the top's 1.8% (run
+# top-s11 on top-r13); over 36 rows they fill 28%. The drop nets are held
+# from buffering until placement ends, and the buffers are put back in their
+# places after global placement.
+set lane_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set north_y [expr {max([[[$block findInst u_slice0] getBBox] yMax], [[[$block findInst u_slice1] getBBox] yMax]) + $row_height}]
+set lane_pin_pitch [ord::microns_to_dbu 0.096]
+set lane_rows 36
+set lane_cells {}
+set lane_nets {}
+set lane_bits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins [dict create]
+  set pin_names {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [string match lane_* [[$iterm getMTerm] getName]]} {
+      dict set pins [$inst getName] $iterm
+      lappend pin_names [[$iterm getMTerm] getName]
+    }
+  }
+  # The valid and box bits are each partition's own and stay with the
+  # channel repeaters.
+  if {[dict size $pins] < 2} {
+    continue
+  }
+  if {[dict size $pins] != 4 || [llength [lsort -unique $pin_names]] != 1} {
+    error "lane net [$net getName] feeds [dict size $pins] partition lane pins ($pin_names)"
+  }
+  foreach {north south} {u_slice0 u_slice2 u_slice1 u_slice3} {
+    set north_pin [dict get $pins $north]
+    set south_pin [dict get $pins $south]
+    set box [$north_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$north_y + (($x / $lane_pin_pitch) % $lane_rows) * $row_height}]
+    set drop [odb::dbInst_create $block $lane_master lane_drop_$lane_bits]
+    set drop_net [odb::dbNet_create $block lane_drop_net_$lane_bits]
+    $north_pin disconnect
+    $north_pin connect $drop_net
+    $south_pin disconnect
+    $south_pin connect $drop_net
+    [$drop findITerm A] connect $net
+    [$drop findITerm Y] connect $drop_net
+    lappend lane_cells [list $drop [expr {$x - [[$drop getMaster] getWidth] / 2}] $y]
+    $drop_net setDoNotTouch 1
+    lappend lane_nets $drop_net
+    incr lane_bits
+  }
+}
+proc place_lane_cells {{status PLACED}} {
+  global lane_cells
+  foreach cell $lane_cells {
+    lassign $cell inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+}
+place_lane_cells
+global_connect
+puts "lane drops: $lane_bits drop buffers"
+if {$lane_bits != 1152} {
+  error "expected 1152 lane drops, found $lane_bits"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Held in place while the other cells are legalized with the channels
+# blocked.
+place_lane_cells FIRM
 
 # NORTH STRIP UNITS
 # The placer pulls the lane decode and its ready logic towards the south-row
@@ -240,6 +330,7 @@ detailed_placement -max_displacement $displacement
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+place_lane_cells
 estimate_parasitics -placement
 
 # CHANNEL REPEATERS
@@ -261,7 +352,7 @@ set array_right [[[$block findInst u_slice1] getBBox] xMax]
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set repeaters 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
   set driver_y ""
@@ -367,6 +458,10 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+# The drop nets are left free for the repair of the later stages.
+foreach net $lane_nets {
+  $net setDoNotTouch 0
+}
 write_db $::env(RESULTS_DIR)/5_place.odb
 
 # REPORTS
