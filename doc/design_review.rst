@@ -356,7 +356,12 @@ rebuilt on the new RTL.
        same branches.
      - top-c19 (tree: 462.1 ps, 64 delay buffers, 1.22 mW clock power
        against 623.6 ps, 597 and 2.33 mW in top-c16); routed figures in
-       ``top_fifth_pass.rst``
+       ``top_fifth_pass.rst``. The balance measured every register at the
+       rising edge, while the scan-out lockup latches act on the falling
+       one, which reaches them later through the delay buffers; it now
+       measures each register at its active edge, as the port-skew check
+       does: port skew 88.5 to 59.9 ps against 55.6 ps (top-s10, top-s11),
+       ``top_eighth_pass.rst``
    * - C2
      - high
      - ``u_slice1/rec_valid`` drove 43.6 fF of wire in 430.8 ps from the
@@ -376,7 +381,16 @@ rebuilt on the new RTL.
        without its M6 obstruction and closes M6 with its own obstructions:
        overflow 1,431 to 0 on the same database (top-g25, top-g26), and
        global-route setup -444.0 to -27.8 ps with the placement fix of
-       the prune answers (top-r9, top-r10); ``top_sixth_pass.rst``
+       the prune answers (top-r9, top-r10); ``top_sixth_pass.rst``. The
+       lane bits into the south row still missed by 87.7 ps routed
+       (top-s10): the placer's timing repair had buffered them round the
+       array through the east strip, about 400 um for a 210 um drop. The
+       top now puts a BUFx12f drop buffer above each north lane pin that
+       drives its south twin straight down on M7 (206.7 um of M7 in
+       213.2 um of wire), and the top's ECO swaps thresholds over up to
+       300 missing endpoints in two rounds; the drop rows' IR drop is the
+       new cost. ``top_eighth_pass.rst``: top-r13, top-e1 and top-s12
+       (setup -0.4 ps at SS, no lane bit; IR 2.12%)
    * - C5
      - medium
      - VSS dropped 2.22% at the west edge against the top's 1.8% (top-s3).
@@ -445,6 +459,11 @@ rebuilt on the new RTL.
        frees the kit's hold buffers for hold repair, and reads the SDC
        again on the balanced tree (a51068c). On the same tree, the routed
        top-r12 reads capture hold -12.8 ps at FF on 7 endpoints, shift
-       -0.1 ps on 1, against -62.0 ps and -9.6 ps in top-s8.
+       -0.1 ps on 1, against -62.0 ps and -9.6 ps in top-s8. The flow SDC
+       now times the reset pins as capture does, and ``axi_rst_n`` holds
+       by +16.4 ps in capture at FF (top-s11); capture then missed by
+       14.8 ps on 35 outputs of ``u_slice1`` into the writer and prune
+       registers after the route of top-r13.
      - sign-off of the routed fifth pass, ``top_fifth_pass.rst``; probes
-       top-g28 to top-g32 and routed run top-r12, ``top_seventh_pass.rst``
+       top-g28 to top-g32 and routed run top-r12, ``top_seventh_pass.rst``;
+       top-s11, ``top_eighth_pass.rst``

@@ -185,8 +185,27 @@ top-g31     -        probe GR      -53.7    -        -       -        -      -  
 top-g32     a51068c  GR, repair    -19.5    -0.20    -6.6    -        -      -          the committed stage from top-c23: SDC read again after the balance; capture FF -8.1 ps one corner (top-r10 -60.9 ps)
 top-r12     a51068c  routed        -87.8    -2.38    -0.1    -        1      -          route of top-g32 on 12 threads, 1 violation; ECO 64 threshold swaps
 top-s10     a51068c  sign-off run  -87.7    -        -12.8   -        1      -          on top-r12: SIGNOFF FAIL, 23 pass; record fails (no ``--record``), the rest on pending rows; capture hold FF -12.8 ps on 7 endpoints (960 in top-s9), shift -0.1 ps; port skew 88.5 ps, clock slew 142.6 ps, 34 slew limits
+top-p23     43bae0c  placement     +1.1     0        -       -        -      -          a BUFx12f drop buffer above each north lane pin driving its south twin straight on M7 (1,152); 421 partition output buffers
+top-c25     43bae0c  tree          -18.6    -0.09    +9.0    -        -      -          registers measured at their active edge; 94 delay buffers, target 481.9 ps
+top-g33     43bae0c  GR, repair    -41.9    -0.44    -23.3   0        -      -          first GR -88.8 ps, -3.57 ns (top-g34 -121.3, -17.36); 43 of 1,152 drops over 1.3x length; 3,099 hold buffers; worst a lane bit into u_slice3 behind two HB4xp67 on its port net
+top-c26     -        tree          -17.6    -0.09    +7.9    -        -      -          the new balance and reset constraints on the placement of top-p21: east branch 526.6 ps at its active edge
+top-g34     -        probe GR      -77.4    -        -       0        -      -          global route of top-c26: first GR -121.3 ps, -17.36 ns; setup repair ended at -77.4 ps (10 endpoints); stopped in hold repair for the route of top-g33
+top-r13     43bae0c  routed        -106.5   -2.23    -2.3    -        0      -          route of top-g33: 43 min on 12 threads (25.0 GB peak), no violation; ECO 84 threshold swaps; drops 206.7 um of M7, 60.9 fF and 374.6 ps of slew at the south pin
+top-s11     49b273d  sign-off run  -106.4   -        -14.8   -        0      -          on top-r13: SIGNOFF FAIL, 21 pass; IR 2.09% at the drop rows (new), constrained (exception over u_slice3's crossings), routing (stale row), record; scan links and reset ports pass; port skew 59.9 ps, clock slew 244.6 ps, 40 slew limits; 62.5 mW
+top-s11s    49b273d  sign-off run  -106.4   -        -14.8   -        0      -          shift workload: 22 pass; IR 0.71% at 43.3 mW; routing, constrained, record fail
+top-e1      ff30bd4  ECO           -68.2    -0.27    -2.3    -        0      -          ECO of top-r13 with two swap rounds over up to 300 endpoints: 474 threshold swaps, 108 to 9 setup endpoints, all scan links in the flow SDC
+top-s12     ff30bd4  sign-off run  -0.4     -        -14.8   -        0      -          on top-e1: SIGNOFF FAIL, 22 pass; setup -0.4 ps on 2 endpoints (u_slice3 scan outputs into u_regs), no lane bit; IR 2.12%; constrained passes; hold, clocks, electrical as top-s11
+top-p24     ff30bd4  placement     -1.4     -0.001   -       -        -      -          the flow without drops, on the new flow SDC
+top-c27     ff30bd4  tree          -34.3    -0.12    +8.7    -        -      -          on top-p24
+top-g35     ff30bd4  probe GR      -37.0    -        -       0        -      -          global route of top-c27: first GR -151.3 ps, -66.80 ns; setup repair ended at -37.0 ps (11 endpoints); stopped in hold repair when the drops came back
+top-p25     78be737  placement     -0.8     -0.001   -       -        -      -          drop buffers staggered over 36 rows (12 in top-p23)
+top-c28     78be737  tree          -14.9    -0.08    +7.5    -        -      -          98 delay buffers, target 481.9 ps
+top-g36     78be737  GR, repair    -77.8    -0.20    -2.9    0        -      -          first GR -95.0 ps, -2.53 ns; 23 endpoints, worst scan_out[2], lanes -15.1 ps; 2,736 hold buffers
+top-r14     78be737  routed        -15.2    -0.03    -3.2    -        1      3,992 um2  route 57 min on 12 threads (42.8 GB peak), 1 violation; before ECO -50.1 ps, 130 endpoints; ECO 482 threshold swaps, 4 endpoints left
+top-s13     78be737  sign-off run  -3.2     -        -0.4    -        1      3,992 um2  on top-r14: SIGNOFF FAIL, 23 pass, failed only record; setup -3.2 ps (17 lane bits), scan_out[2] -11.1 ps, capture hold -0.4 ps (1); IR 1.27% at 62.5 mW; port skew 71.5 ps, clock slew 137.1 ps, 42 slew limits, 1 M4 marker
+top-s13s    78be737  sign-off run  -3.2     -        -0.4    -        1      3,992 um2  shift workload: the same, 23 pass; IR 0.71% at 43.4 mW
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s) and ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12) and ``top_eighth_pass.rst`` (runs top-p23 to top-s11s). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.

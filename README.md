@@ -10,7 +10,7 @@ macros each) under a top level (`hrm_top`) that holds the lane distributor,
 the launch table with four destination banks, the record writer, the
 AXI4-Lite registers and the test and BIST control.
 
-![routed hrm_top (release 1.0, run top-r11): four partitions in a 2x2 array, top logic in the strips, lane bits dropping on M7 over the array](runs/hrm_top_route.png)
+![routed hrm_top (eighth pass, run top-r14): four partitions in a 2x2 array, top logic in the strips, lane bits dropping straight on M7 over both rows](runs/hrm_top_route_r14.png)
 
 **Release 1.0 is commit 010a8ea.** Its figures come from one `make signoff`
 in a clean clone of that commit with an empty `build/` (runs slice-r12 to
@@ -26,9 +26,19 @@ slew limits miss, all listed in `signoff/pending`. Flat timing fails in 7 of
 8 sessions. The project's own netlist simulations and targets pass.
 
 After the release, commit a51068c made the top's hold repair see the test
-modes' allowances ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst));
-its global route on the sixth-pass tree reads capture hold of -8.1 ps at FF
-against -60.9 ps. Its routed run (top-r12) is recorded there.
+modes' allowances ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)),
+and the eighth pass (commits 43bae0c to 78be737,
+[runs/top_eighth_pass.rst](runs/top_eighth_pass.rst)) drove each lane bit
+straight down to the south row from a drop buffer above its north pin,
+balanced the clock at each register's active edge, timed the reset pins as
+capture does, declared the scan links between partitions false in func and
+mbist with a proof on the netlists, and let the top's ECO swap thresholds in
+two rounds. Its routed top (top-r14, sign-off top-s13 and top-s13s) fails
+only `record` (run without `--record`), with every other miss on a pending
+row: setup -3.2 ps on 17 lane bits and -11.1 ps at `scan_out[2]`, capture
+hold -0.4 ps on one reset input, port skew 71.5 ps, clock slew 137.1 ps,
+42 slew limits and one router marker; IR drop 1.27% and func and shift hold
+pass. These are not release figures: the release stays 1.0.
 
 The RTL is frozen at commit 611d05e, with the reviewed changes C3, C4 and C9
 of the closure review after it. The floorplan uses a die of 224.208 x
@@ -78,24 +88,26 @@ variants; the CI checks with coverage; the own checks (flat timing, targets,
 scan shift, four-state reset, BIST on netlists, chain map), `make signoff`
 and `make handoff`, run from a clean clone for release 1.0.
 
-Open, in the order we expect to work on them:
+Open, in the order we expect to work on them (figures of top-s13, eighth
+pass):
 
-- Hold in capture (C8): -53.6 ps at FF on 960 endpoints in the release. The
-  flow now repairs with the test modes' allowances (a51068c); its routed
-  run top-r12 reads -12.8 ps on 7 endpoints, the reset ports and four lane
-  inputs ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)), with one
-  router marker that the release layout did not have.
-- Setup at the top: the scan links between partitions, timed in func at the
-  core period, and the lane bits into the south row (-73.6 ps, top-s9).
-- Clock port skew (81.5 ps against 55.6 ps, the scan-out lockup latches on
-  the east trunk) and clock slew at the writer's hold registers (246.4 ps at
-  TT), and 78 slew limits.
+- Setup at the top: 17 lane bits into `u_slice3` by up to 3.2 ps, behind
+  the hold buffers that global-route repair put on their port nets, and
+  `scan_out[2]` by 11.1 ps from its lockup latch.
+- Clock port skew (71.5 ps against 55.6 ps: the lockup latches, which the
+  balance reaches only in whole delay-buffer steps) and clock slew (137.1 ps
+  at TT against 60 ps, leaf nets of gated clocks that reach registers on two
+  sides of a partition); 42 slew limits in the writer's port logic.
+- Capture hold on one reset input (-0.4 ps at FF) and one router marker (M4
+  spacing at a partition obstruction).
 - The macros check: the top is laid out with its own copy of the partition
   abstract without the M6 obstruction (pending row `hrm_top:macros`).
-- Flat timing fails in 7 of 8 sessions (setup -128.7 ps func SS, hold
-  -57.1 ps capture FF).
-- The tree stage is not bit-exact from run to run (top-c23 and top-c24
-  differ in 15 bytes), and the difference grows through global route.
+- Flat timing (release: 7 of 8 sessions fail; eighth pass in
+  [runs/top_eighth_pass.rst](runs/top_eighth_pass.rst)).
+- The flow SDC still times the scan links between partitions at the core
+  period, which func no longer does; the top's tree stage is not bit-exact
+  from run to run.
+- A release from one `make signoff` of the eighth-pass flow has not been run.
 
 ## Outside the sign-off command
 
@@ -106,7 +118,10 @@ floorplan check on the partition, the level it places. `scripts/flat_timing.tcl`
 times both levels' final netlists and parasitics in one session a mode and
 corner, `scripts/targets.tcl` measures the targets that the command does not,
 and `tb/netlist/` holds the scan shift, BIST and four-state reset simulations
-of both netlists (`make checks-sim`). Each was seen to fail on a damaged input
+of both netlists (`make checks-sim`). `scripts/scan_path_proof.py` (`make
+scan-path-proof`) proves the one false path of the top's func and mbist SDCs,
+through the scan outputs of `u_slice0` to `u_slice2`, on both final netlists
+and the kit's Liberty. Each was seen to fail on a damaged input
 ([runs/own_checks.rst](runs/own_checks.rst)).
 
 ## Layout of the repository
