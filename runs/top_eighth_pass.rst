@@ -285,3 +285,18 @@ next section.
 
 The layout picture of top-r14 is ``runs/hrm_top_route_r14.png``; that of the
 release stays ``runs/hrm_top_route.png``.
+
+Own checks on top-r14
+---------------------
+
+On the final netlists of top-r14 and slice-r12, in the run's clone:
+
+- ``make scan-path-proof``: ``PROVEN: 32 partition scan outputs reach scan
+  inputs only, 8 scan_in bits of hrm_slice reach 8 scan flop inputs only, 4
+  scan flop masters ignore SI with SE at 0``.
+- ``make checks-sim``: the scan shift passes through all 8 chains (2,388 to
+  2,393 flops, 9,636 shift cycles of 5 ns), BIST passes clean (2,566 core
+  cycles) and gives the expected masks with the injected faults, and the
+  four-state reset check passes (19 control outputs known from cycle 8 to
+  52). The regenerated chain map equals the committed ``doc/scan_chains.rst``.
+- The top DRC run (``--only drc``) passes, 3 of 3.
