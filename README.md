@@ -102,8 +102,9 @@ pass):
   spacing at a partition obstruction).
 - The macros check: the top is laid out with its own copy of the partition
   abstract without the M6 obstruction (pending row `hrm_top:macros`).
-- Flat timing (release: 7 of 8 sessions fail; eighth pass in
-  [runs/top_eighth_pass.rst](runs/top_eighth_pass.rst)).
+- Flat timing: 3 of 8 sessions fail on top-r14 (func and mbist setup
+  -50.0 ps at SS on the lane bits into `u_slice3`, capture hold -8.0 ps at
+  FF); 7 of 8 in the release.
 - The flow SDC still times the scan links between partitions at the core
   period, which func no longer does; the top's tree stage is not bit-exact
   from run to run.
