@@ -304,8 +304,9 @@ On the final netlists of top-r14 and slice-r12, in the run's clone:
   design, one session a mode and corner; 113,901 cells, none unannotated):
   3 of 8 sessions fail against 7 of 8 in the release. func and mbist at SS
   miss setup by 50.0 ps on 299 endpoints, the lane bits into ``u_slice3``'s
-  lane register (the top's part -3.2 ps, the partition's 17.2 ps of its own
-  budget); capture at FF misses hold by 8.0 ps. Shift at both corners,
+  lane register (the top's part -3.2 ps and the partition's +17.2 ps against
+  their own budgets; why the joined path reads worse than both was not
+  analysed); capture at FF misses hold by 8.0 ps. Shift at both corners,
   capture at SS and func and mbist at FF pass.
 - ``make targets``: 25 rows measured, none failed; SLVT is 1.5% of the top's
   standard cells (456 of 30,053) after the swaps.
