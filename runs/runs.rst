@@ -219,8 +219,11 @@ top-c31     -        tree          -14.0    -0.07    +8.5    -        -      -  
 top-g38     -        GR, repair    -39.0    -        -5.7    -        -      -          on top-c31 with the fixed allowances: 286 endpoints, the listed ones scan-enable pins; 2,684 hold buffers
 top-r16     -        routed        -77.5    -        -6.0    -        2      -          route of top-g38: 2 h 9 min on 12 threads, partly stopped beside top-s15; 42.5 GB peak; 2 markers after 30 iterations
 top-e4      -        ECO           -        -        -       -        -      -          ECO of top-r16: 617 swaps (149 hold-buffer steps), 120 to 2 setup endpoints before its route; 456 nets routed again; not ended at this record
+top-p27     -        placement     -1.7     -0.002   -       -        -      -          1,152 lane relays in the row channel, on the floorplan of top-r16
+top-c32     -        tree          -14.0    -0.07    +8.5    -        -      -          on top-p27, as top-c31
+top-g39     -        GR, repair    -30.0    -0.21    -20.7   0        -      -          41 endpoints (286 in top-g38), worst a writer gate's scan enable; south lane pins 102 ps mean slew (290 ps in top-g38)
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s) and ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13) and ``top_tenth_pass.rst`` (runs top-p27 on). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.

@@ -397,10 +397,11 @@ if {$hold_short > 0} {
   # The top's lane drop nets carry about 200 um of M7 from a BUFx12f each;
   # hold repair put three BUFx2 on lane_drop_net_222 and three more on its
   # port net, and trv_data[1] missed setup by 102.1 ps once routed (run
-  # top-e3). Those nets take no hold buffer here.
+  # top-e3). Those nets and the relay nets after them take no hold buffer
+  # here.
   set held_nets {}
   foreach net [$block getNets] {
-    if {[string match lane_drop_net_* [$net getName]] && ![$net isDoNotTouch]} {
+    if {[regexp {^lane_(drop|relay)_net_} [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held_nets $net
     }

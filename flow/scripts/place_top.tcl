@@ -36,9 +36,8 @@ set core [$block getCoreArea]
 # to the pins at x 77 and 173 um, about 400 um of wire, and missed setup by
 # 87.7 ps (top-s10). As the plan draws it, each bit is spread in the north
 # strip to a drop buffer above each north pin, which drives that pin and a
-# straight M7 drop over both rows to the twin pin in the south strip. In the
-# kit's RC 200 um of M7 is about 2.5 kOhm and 29 fF, some 35 ps of wire with
-# a strong driver, so the drop takes a BUFx12f and no repeater. The same
+# straight M7 drop over both rows to the twin pin in the south strip, cut by
+# a relay in the row channel (LANE RELAYS below). The same
 # drops detoured in the global route of probe top-g22, when the router gave
 # M7 over the partitions half its tracks (top_sixth_pass.rst); the top's own
 # abstract has since given them back. The lane pins stand 0.096 um apart, so
@@ -387,6 +386,69 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 place_lane_cells
+
+# LANE RELAYS
+# Extracted, the top's M7 reads 20 ohm/um and 0.22 fF/um, not the figures
+# above: the drop of trv_data[497] carried 60.9 fF and reached the south pin
+# with 374.6 ps of slew at SS (top-r13), and the partition's BUFx6f input
+# buffer then took about 95 ps, which the partition view, written at an
+# ideal input transition, does not carry; flat timing read the lane bits into
+# u_slice3 50.0 ps short (top-r14). Each drop is therefore cut in the row
+# channel, straight below its north pin: the drop buffer drives the north pin
+# and about 105 um of M7 to a BUFx6f relay, and the relay the other half to
+# the south pin. The relays are staggered over the channel's rows as the drop
+# buffers are over the north strip, and their nets are held from buffering
+# until placement ends, like the drop nets.
+set relay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set relay_bottom [[[$block findInst u_slice2] getBBox] yMax]
+set relay_top [[[$block findInst u_slice0] getBBox] yMin]
+set relay_rows {}
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y >= $relay_bottom && $row_y + $row_height <= $relay_top} {
+    lappend relay_rows $row_y
+  }
+}
+set relay_rows [lsort -integer -unique $relay_rows]
+if {[llength $relay_rows] < 12} {
+  error "lane relays: the row channel holds [llength $relay_rows] rows"
+}
+set relays 0
+set lane_relay_nets {}
+foreach drop_net $lane_nets {
+  set south_pin ""
+  foreach iterm [$drop_net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact {u_slice2 u_slice3} [$inst getName]] >= 0} {
+      set south_pin $iterm
+    }
+  }
+  if {$south_pin eq ""} {
+    error "lane relays: [$drop_net getName] reaches no south partition pin"
+  }
+  set box [$south_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [lindex $relay_rows [expr {($x / $lane_pin_pitch) % [llength $relay_rows]}]]
+  set relay [odb::dbInst_create $block $relay_master lane_relay_$relays]
+  set relay_net [odb::dbNet_create $block lane_relay_net_$relays]
+  $drop_net setDoNotTouch 0
+  $south_pin disconnect
+  $south_pin connect $relay_net
+  [$relay findITerm A] connect $drop_net
+  $drop_net setDoNotTouch 1
+  [$relay findITerm Y] connect $relay_net
+  $relay setLocation [expr {$x - [$relay_master getWidth] / 2}] $y
+  $relay setPlacementStatus PLACED
+  $relay_net setDoNotTouch 1
+  lappend lane_relay_nets $relay_net
+  incr relays
+}
+set lane_nets [concat $lane_nets $lane_relay_nets]
+global_connect
+puts "lane relays: $relays in [llength $relay_rows] channel rows"
+if {$relays != 1152} {
+  error "expected 1152 lane relays, found $relays"
+}
 estimate_parasitics -placement
 
 # CHANNEL REPEATERS
