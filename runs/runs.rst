@@ -218,7 +218,7 @@ top-c30     -        probe tree    -146.1   -        -       -        -      -  
 top-c31     -        tree          -14.0    -0.07    +8.5    -        -      -          the gates copied for each further strip (six copies); latest branch before balance a partition's at 482.6 ps
 top-g38     -        GR, repair    -39.0    -        -5.7    -        -      -          on top-c31 with the fixed allowances: 286 endpoints, the listed ones scan-enable pins; 2,684 hold buffers
 top-r16     -        routed        -77.5    -        -6.0    -        2      -          route of top-g38: 2 h 9 min on 12 threads, partly stopped beside top-s15; 42.5 GB peak; 2 markers after 30 iterations
-top-e4      -        ECO           -        -        -       -        -      -          ECO of top-r16: 617 swaps (149 hold-buffer steps), 120 to 2 setup endpoints before its route; 456 nets routed again; not ended at this record
+top-e4      -        ECO           -        -        -       -        -      -          ECO of top-r16: 617 swaps (149 hold-buffer steps), 120 to 2 setup endpoints before its route; 456 nets routed again; stopped on 1 M6 short at u_slice0's west edge, no database
 top-p27     -        placement     -1.7     -0.002   -       -        -      -          1,152 lane relays in the row channel, on the floorplan of top-r16
 top-c32     -        tree          -14.0    -0.07    +8.5    -        -      -          on top-p27, as top-c31
 top-g39     -        GR, repair    -30.0    -0.21    -20.7   0        -      -          41 endpoints (286 in top-g38), worst a writer gate's scan enable; south lane pins 102 ps mean slew (290 ps in top-g38)

@@ -231,8 +231,30 @@ ECO (top-e4) printed, before its incremental route:
    eco: after repair_design 0 slew and 0 capacitance misses
    eco: 456 nets to route again
 
-Its incremental route and sign-off had not ended when this record was
-written, so the pending rows keep top-s15's figures.
+Its incremental route died with the session that started it, and ran
+again from the ECO's saved database (``6_4_eco_placed.odb``) in the next:
+53.8 minutes on 6 threads, 20.7 GB peak. It ended with one violation that
+60 stubborn-tile iterations did not clear, and the stage then stopped
+without writing a database, so top-e4 has no sign-off:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: obstruction: ... net:u_writer/net9093
+     bbox = (27.0240, 143.1040) - (27.1150, 143.1360) on Layer M6
+   eco: the incremental route ends with 1 violations
+
+``u_writer/net9093`` runs from a repair buffer at the corner of the row and
+column channels (x 118.6 um, y 134.7 um) to a buffer in the west column at
+x 25.5 um, y 146.6 um. In top-r16 it ran west on M6 in the row channel, up
+on an M7 track at x 27.088 um, which lies 0.064 um inside ``u_slice0``'s
+west edge (x 27.024 um), and back down to M6 there: the V6 landing sits
+inside the top's M6 obstruction over the partition. The west column's VSS
+stripe on M7 stands at x 26.0 to 26.5 um, beside that edge. The same net
+held one of top-r16's two markers. The ECO now leaves such markers in its
+database, as the route stage does, for the sign-off's routing check to
+judge (``flow/scripts/eco.tcl``, ROUTE ATTEMPT); the cause in the west
+column is not fixed. The pending rows keep top-s15's figures.
 
 Flat timing: why the joined lane path reads worse
 -------------------------------------------------

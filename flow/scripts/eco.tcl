@@ -50,10 +50,14 @@ if {$route_attempt > 0} {
     write_db $::env(RESULTS_DIR)/6_4_eco_placed.odb
     exit 3
   }
+  # Markers that the router leaves stay in the database, as the route stage
+  # leaves them, and the sign-off's routing check judges them. The ECO of
+  # top-r16 (top-e4) stopped here on one short between a V6 landing and the
+  # top's M6 obstruction at u_slice0's west edge, which 60 stubborn-tile
+  # iterations did not clear, and left no database to sign off.
   set remaining [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
   if {$remaining ne "" && $remaining > 0} {
-    puts "eco: the incremental route ends with $remaining violations"
-    exit 1
+    puts "eco: the incremental route ends with $remaining violations, listed in $reports/6_4_eco_drc.rpt"
   }
   check_placement -verbose
   global_connect
