@@ -368,7 +368,10 @@ rebuilt on the new RTL.
        pass (top-s13, top-s15). Clock slew then failed at the writer's hold
        gates, whose registers lie in two strips (155.7 ps at TT); the tree
        stage now copies such a gate for each further strip (tree probe
-       top-c31), not yet run to a routed top. ``top_ninth_pass.rst``
+       top-c31), ``top_ninth_pass.rst``. Routed with the copies (top-r17,
+       ECO top-e5): clock slew 36.3 ps at TT with no pin over 60 ps, port
+       skew 29.6 ps, and the ``clocks`` check passes (top-s17,
+       ``top_tenth_pass.rst``)
    * - C2
      - high
      - ``u_slice1/rec_valid`` drove 43.6 fF of wire in 430.8 ps from the
@@ -403,7 +406,13 @@ rebuilt on the new RTL.
        top-s15). The drops reach the south lane pins with 372 ps of slew,
        which the partition view, one setup number a pin at an ideal
        transition, does not carry; that is why flat timing reads the lane
-       bits 47 ps worse than the top's sign-off (``top_ninth_pass.rst``)
+       bits 47 ps worse than the top's sign-off (``top_ninth_pass.rst``).
+       Each drop is now cut by a BUFx6f relay in the row channel: south
+       lane pins 290 to 102 ps of mean slew at SS at global route (top-g38,
+       top-g39); routed, setup +13.2 ps at sign-off and no lane bit in flat
+       timing's misses (top-s17, -50.0 ps in top-r14's flat timing). The
+       control inputs still reach the partition pins with 200 to 310 ps and
+       miss flat timing by 27.4 ps (``top_tenth_pass.rst``)
    * - C5
      - medium
      - VSS dropped 2.22% at the west edge against the top's 1.8% (top-s3).
@@ -484,8 +493,9 @@ rebuilt on the new RTL.
        (top-s14, -24.6 ps on 55 lane bits); each pin now gets it back, and
        the stage stops if setup moves. The ECO's hold repair with the
        allowances put six BUFx2 on one lane bit (top-e3, -107.2 ps in
-       top-s15); drop nets now take no hold buffer there, not yet run.
+       top-s15); drop and relay nets now take no hold buffer there: hold
+       +5.1 ps at FF in every mode with setup +13.2 ps (top-s17).
      - sign-off of the routed fifth pass, ``top_fifth_pass.rst``; probes
        top-g28 to top-g32 and routed run top-r12, ``top_seventh_pass.rst``;
        top-s11, ``top_eighth_pass.rst``; top-s14 and top-s15,
-       ``top_ninth_pass.rst``
+       ``top_ninth_pass.rst``; top-s17, ``top_tenth_pass.rst``

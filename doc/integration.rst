@@ -355,4 +355,9 @@ in the same make signoff. The scan shift, BIST and four-state reset
 simulations and the targets script pass, and flat timing fails as listed.
 After the release, commit a51068c changed the top's hold repair for the
 test modes (``runs/top_seventh_pass.rst``); these notes give the release's
-figures.
+figures. Since then, ``signoff/pending`` has lost the ``hrm_top:slack``,
+``hrm_top:clocks`` and ``hrm_top:electrical`` rows: on the tenth pass
+(top-s17, commit 9c56f2b's files in a working clone, not a release run)
+nothing failed under them. It keeps ``hrm_top:macros`` and
+``flat_timing`` (2 of 8 sessions fail, -27.4 ps func and mbist SS on the
+control inputs of the south partitions; ``runs/top_tenth_pass.rst``).

@@ -219,9 +219,13 @@ top-c31     -        tree          -14.0    -0.07    +8.5    -        -      -  
 top-g38     -        GR, repair    -39.0    -        -5.7    -        -      -          on top-c31 with the fixed allowances: 286 endpoints, the listed ones scan-enable pins; 2,684 hold buffers
 top-r16     -        routed        -77.5    -        -6.0    -        2      -          route of top-g38: 2 h 9 min on 12 threads, partly stopped beside top-s15; 42.5 GB peak; 2 markers after 30 iterations
 top-e4      -        ECO           -        -        -       -        -      -          ECO of top-r16: 617 swaps (149 hold-buffer steps), 120 to 2 setup endpoints before its route; 456 nets routed again; stopped on 1 M6 short at u_slice0's west edge, no database
-top-p27     -        placement     -1.7     -0.002   -       -        -      -          1,152 lane relays in the row channel, on the floorplan of top-r16
-top-c32     -        tree          -14.0    -0.07    +8.5    -        -      -          on top-p27, as top-c31
-top-g39     -        GR, repair    -30.0    -0.21    -20.7   0        -      -          41 endpoints (286 in top-g38), worst a writer gate's scan enable; south lane pins 102 ps mean slew (290 ps in top-g38)
+top-p27     ca9ec33  placement     -1.7     -0.002   -       -        -      -          1,152 lane relays in the row channel, on the floorplan of top-r16
+top-c32     ca9ec33  tree          -14.0    -0.07    +8.5    -        -      -          on top-p27, as top-c31
+top-g39     ca9ec33  GR, repair    -30.0    -0.21    -20.7   0        -      -          41 endpoints (286 in top-g38), worst a writer gate's scan enable; south lane pins 102 ps mean slew (290 ps in top-g38)
+top-r17     ca9ec33  routed        -57.5    -1.10    -5.7    -        0      -          route of top-g39: 54.8 min on 12 threads, 43.0 GB peak, no violation; relay BUFx6f drives 35.4 fF extracted
+top-e5      9c56f2b  ECO           -11.3    -0.02    +7.7    -        0      4,216 um2  ECO of top-r17: 633 swaps (119 hold-buffer steps), 97 to 3 setup endpoints (scan links in the flow SDC); 383 nets routed again, no violation
+top-s17     9c56f2b  sign-off run  +13.2    -        +5.1    -        0      4,216 um2  on top-e5: SIGNOFF FAIL, 25 pass; slack and clocks fail only on pending rows that nothing fills (removed), record (no --record); open macros; clock slew 36.3 ps, port skew 29.6 ps; IR 1.01% at 63.7 mW
+top-s17s    9c56f2b  sign-off run  +13.2    -        +5.1    -        0      4,216 um2  shift workload: the same, 25 pass; IR 0.71% at 43.4 mW; flat timing on top-s17: 2 of 8 sessions fail (controls -27.4 ps)
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3

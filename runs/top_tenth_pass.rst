@@ -62,3 +62,91 @@ the global route, 576 pins a partition):
    u_slice1       60.0 / 181.3 ps          44.2 / 116.1 ps
    u_slice2      291.4 / 455.4 ps         102.4 / 149.3 ps
    u_slice3      288.7 / 657.2 ps         103.0 / 164.9 ps
+
+Route, ECO and sign-off (top-r17, top-e5, top-s17, top-s17s)
+------------------------------------------------------------
+
+These runs are of commit 9c56f2b's files in a working clone: the stages up
+to the route match ca9ec33, and the ECO ran with 9c56f2b's ``eco.tcl``. The
+partition is slice-r12's.
+
+- **Route (top-r17).** 54.8 minutes on 12 threads, 43.0 GB peak, no
+  violation after its iterations. The stage report read setup -57.5 ps on
+  97 endpoints and hold -5.7 ps on 14 (top-r16: -77.5 ps on 120, -6.0 ps on
+  32). The worst lane bit, ``trv_data[164]`` into ``u_slice3``, read
+  -39.6 ps: the relay, a BUFx6f, drove 35.4 fF extracted (24.4 fF at
+  global route) in 95.3 ps, and an HB4xp67 hold buffer on the port net
+  took 215.3 ps.
+- **ECO (top-e5).** 53.3 minutes on 6 threads, 21.1 GB peak; the
+  incremental route ended with no violation.
+
+  .. code-block:: text
+
+     eco: 97 setup and 15 hold endpoints miss on the routed database
+     eco: 633 threshold swaps (119 of them hold buffers a delay step down), then 3 setup and 6 hold endpoints miss
+     eco: after repair_design 0 slew and 0 capacitance misses
+     eco: 383 nets to route again
+     6_final: worst slack max -11.34  setup violations 3   (u_slice2/scan_in[0], [7], [4], scan links the flow SDC times at the core period)
+              worst slack min 7.72    hold violations 0
+
+- **Sign-off (top-s17 sustained, top-s17s shift).** Both runs: SIGNOFF
+  FAIL, 25 passed; failed ``slack``, ``clocks`` and ``record``; open
+  ``macros``. ``slack`` and ``clocks`` failed only on their pending rows,
+  which no item filled any more ("nothing fails under the pending row
+  hrm_top:slack: remove the row"); both rows are removed. ``record`` failed
+  because the runs were not made with ``--record``.
+
+  .. code-block:: text
+
+     setup/func/SS       +13.2 ps   u_slice3/scan_out[7] to u_lanes/ready_q/SI
+     setup/mbist/SS      +13.2 ps
+     setup/shift/SS     +172.2 ps   setup/capture/SS +1,854.7 ps
+     output_setup/SS     +56.5 ps   rbw_valid[1]
+     hold, every mode     +5.1 ps   at FF (u_regs/read_data[31] to u_axi/s_axi_rdata[31], shift and capture)
+     port skew func SS    29.6 ps of 55.6 ps (core_clk); axi_clk 15.3 ps
+     clock slew TT        36.3 ps of 60 ps, 0 of 3,215 pins over (155.7 ps in top-s15)
+     slew limits          0 pins over (worst 317.5 ps of 320 ps at channel_repeater_147/A)
+     routing              0 violations, 0 shorts, 0 opens
+     IR drop, sustained   VDD 0.89%, VSS 1.01% at lane_relay_862 in the row channel; 63.71 mW
+     IR drop, shift       VDD 0.65%, VSS 0.71%; 43.45 mW
+     DRC, LVS, equivalence pass
+
+The gate copies of the tree stage (top-c31, top-c32) took the writer's
+hold gates from 155.7 ps of clock slew to under 36.3 ps, and the drop-net
+hold guard with the relays kept every lane bit met.
+
+Own checks on top-e5
+--------------------
+
+- Flat timing (``make flat-timing``, 115,342 cells, none unannotated): 2 of
+  8 sessions fail (3 of 8 in the eighth pass, 7 of 8 at release 1.0).
+
+  .. code-block:: text
+
+     func     slow  FAIL   -27.4 ps   11 endpoints   hold +25.1 ps
+     mbist    slow  FAIL   -27.4 ps   11 endpoints
+     func/mbist fast, shift slow/fast, capture slow/fast   PASS
+     worst: controls  u_launch/slice_launch_slot[4] -> u_slice3/u_slot_flags.g_group[9].u_group_gate.u_icg/ENA
+            flat -27.4 ps, partition +101.4 ps, top +24.3 ps
+
+  The lane class no longer fails (-50.0 ps in the eighth pass), nor
+  capture hold at FF (-8.0 ps). The control inputs of the partitions
+  (``rst_n``, ``launch_valid``, ``launch_slot``, ``rec_ready``,
+  ``prune_en``, ``mbist_start``) reach their pins with 200 to 310 ps of
+  slew (global route, top-g39, probe ``inslew``), and the partition's
+  BUFx6f input buffer behind ``launch_slot[4]`` took 117.1 ps with its
+  wire in flat timing, against an input view written at an ideal
+  transition.
+- Scan-link proof (``make scan-path-proof``): PROVEN, 32 partition scan
+  outputs reach scan inputs only, 8 ``scan_in`` bits reach 8 scan flop
+  inputs only.
+- DRC of the merged GDS (``signoff run --only drc``): pass.
+- Targets (``make targets``): 25 rows, none failed; top SLVT share 1.3%,
+  hold buffers 5.8% of cell area (2,782 buffers), 31,494 cells.
+- Netlist simulations on both final netlists (``make checks-sim``): the
+  scan shift through all eight chains (9,636 shift cycles of 5 ns, every
+  sample matches), BIST clean and with a fault in each macro kind, and the
+  four-state reset run (19 control outputs known from cycle 8): all pass.
+
+The layout picture of top-e5 is ``runs/hrm_top_route_r17.png``: the drops
+run straight on M7 over both rows, and the relays stand in the row channel.

@@ -10,7 +10,7 @@ macros each) under a top level (`hrm_top`) that holds the lane distributor,
 the launch table with four destination banks, the record writer, the
 AXI4-Lite registers and the test and BIST control.
 
-![routed hrm_top (ninth pass, run top-e3 on top-r15): four partitions in a 2x2 array, top logic in the strips, lane bits dropping straight on M7 over both rows](runs/hrm_top_route_r15.png)
+![routed hrm_top (tenth pass, run top-e5 on top-r17): four partitions in a 2x2 array, top logic in the strips, lane bits dropping straight on M7 over both rows with relays in the row channel](runs/hrm_top_route_r17.png)
 
 **Release 1.0 is commit 010a8ea.** Its figures come from one `make signoff`
 in a clean clone of that commit with an empty `build/` (runs slice-r12 to
@@ -49,12 +49,24 @@ top-s15s, working tree before this commit) passes port skew (28.9 ps),
 output setup, hold in every mode, the slew limits and the router (no
 marker), and fails setup by 107.2 ps on 4 endpoints, three of them from
 one lane bit behind six hold buffers that the ECO put on it, and clock slew
-(155.7 ps at TT) at the writer's hold gates. The flow committed with it
-changes three things that no routed run has used in full: hold allowances
-that keep the setup uncertainty (their loss made the first ECO of top-r15
-miss 55 lane bits, top-s14; top-e3 used the fix in its ECO, but top-r15's
-global route ran before it), no hold buffer on the lane drop nets in the
-ECO, and a copy of each clock gate whose registers lie in two strips.
+(155.7 ps at TT) at the writer's hold gates.
+
+The tenth pass ([runs/top_tenth_pass.rst](runs/top_tenth_pass.rst), commits
+ca9ec33 and 9c56f2b) cuts each lane drop with a BUFx6f relay in the row
+channel; the south lane pins see 102 ps of slew at SS on average at global
+route, against 290 ps before. Its routed top (top-r17, ECO top-e5,
+sign-off top-s17 and top-s17s, commit 9c56f2b's files in a working clone
+on the partition of slice-r12) is the first that meets every timing and
+electrical check of the sign-off command: setup +13.2 ps at SS, hold
++5.1 ps at FF in every mode, clock slew 36.3 ps, port skew 29.6 ps, no slew
+miss, no router marker, IR drop 1.01% (0.71% shift), DRC, LVS and
+equivalence pass. Both runs are still `SIGNOFF FAIL`: `slack` and `clocks`
+failed only on their pending rows, which nothing filled any more and which
+are now removed, `record` because the runs were not recorded, and `macros`
+stays open on its pending row. Flat timing fails 2 of 8 sessions (func and
+mbist at SS, -27.4 ps on 11 control inputs of the south partitions); the
+own checks otherwise pass. No clean-clone `make signoff` of this flow has
+run, so these are not release figures.
 
 The RTL is frozen at commit 611d05e, with the reviewed changes C3, C4 and C9
 of the closure review after it. The floorplan uses a die of 224.208 x
@@ -65,28 +77,29 @@ as `die_area_um2` goals in the locked limits.
 ## Targets and results
 
 Figures come from the release run (commit 010a8ea) unless the last column
-names another run; [runs/runs.rst](runs/runs.rst) gives each run's commit.
+names another run; the top-s17 rows are of commit 9c56f2b's files in a
+working clone, not a clean-clone release run; [runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition +11.0 ps; top -73.6 ps (15 endpoints: scan links between partitions timed in func, lane bits into u_slice2) | slice-s20, top-s9 |
-| hold at SS and FF | slack at least 0 | partition +4.0 ps at FF; top -0.2 ps func at FF, -11.1 ps in shift and -53.6 ps in capture at FF | slice-s20, top-s9 |
+| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition +11.0 ps; top +13.2 ps (release: -73.6 ps) | slice-s20, top-s17 |
+| hold at SS and FF | slack at least 0 | partition +4.0 ps at FF; top +7.7 ps func and +5.1 ps in shift and capture at FF (release: -53.6 ps in capture) | slice-s20, top-s17 |
 | within 5% of the period at placement | WNS at least -56 ps | partition +0.8 ps; top -1.7 ps | slice-r12, top-p22 |
 | sustained throughput | at least 4,000 results per kilocycle | 4,000 | top-s9, targets |
 | prune latency | at most 8 edges | largest box latency 8 edges (11 bench runs) | targets |
 | partition size | estimated 21,000 cells; planned 17,397 from RTL freeze (synthesized at `FIFO_DEPTH` 13) | 17,397 synthesized, 20,958 routed | slice-s20 |
-| top size | estimated 18,000 cells of its own; planned 24,770 from RTL freeze (synthesized) | 24,491 synthesized, 30,219 placed and routed | top-s9 |
-| SLVT share | at most 25% of cells | partition 1.9%, top 3.5%, routed | targets |
-| hold buffers | under 10% of cell area | partition 6.2%, top 4.4%, routed | targets |
+| top size | estimated 18,000 cells of its own; planned 24,770 from RTL freeze (synthesized) | 24,491 synthesized, 31,494 placed and routed (with 1,152 lane drops and 1,152 relays) | top-s17 |
+| SLVT share | at most 25% of cells | partition 1.9%, top 1.3%, routed | targets on top-e5 |
+| hold buffers | under 10% of cell area | partition 6.2%, top 5.8%, routed | targets on top-e5 |
 | partition utilization | 56% at the start | 55.6% of the scan netlist on the final core | targets |
 | channels between partitions | at most 10 um | 4.32 and 9.72 um | targets |
-| top global route | no overflow | 0 at the first global route; no marker after detailed route | top-r11 |
+| top global route | no overflow | 0 at global route; no marker after detailed route and ECO | top-g39, top-s17 |
 | static IR drop, partition share | at most 0.6% | 0.52% on VSS at 15.80 mW, sustained workload; 0.28% at 6.61 mW, shift | slice-s20, slice-s20s |
-| static IR drop, top share | at most 1.8% | 1.17% on VDD at 62.3 mW, sustained workload; 0.71% at 43.5 mW, shift ([runs/ir_drop.rst](runs/ir_drop.rst)) | top-s9, top-s9s |
+| static IR drop, top share | at most 1.8% | 1.01% on VSS at 63.7 mW, sustained workload (at a lane relay in the row channel); 0.71% at 43.4 mW, shift ([runs/ir_drop.rst](runs/ir_drop.rst)) | top-s17, top-s17s |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-s9 |
 | coverage | 90% of lines and branches | 100% and 100% | top-s9 |
-| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF PASS on both workloads; top: SIGNOFF FAIL on both workloads (routing fails on a pending row that nothing fills any more, removed after the run; slack, clocks, electrical and macros open) | slice-s20, slice-s20s, top-s9, top-s9s |
-| flat timing, every mode and corner | pass | 7 of 8 sessions fail; shift at SS passes | release run |
+| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF PASS on both workloads; top: SIGNOFF FAIL on both workloads, 25 pass (slack and clocks fail only on pending rows that nothing fills any more, removed after the run; record, since the run was not recorded; macros open) | slice-s20, slice-s20s, top-s17, top-s17s |
+| flat timing, every mode and corner | pass | 2 of 8 sessions fail: func and mbist at SS, -27.4 ps on 11 control inputs of the south partitions (release: 7 of 8) | flat timing on top-s17 |
 
 Every miss is listed in `signoff/pending` with its figure. SRAM timing and
 power rest on the kit's typical-only macro views and are estimates; the
@@ -104,31 +117,26 @@ variants; the CI checks with coverage; the own checks (flat timing, targets,
 scan shift, four-state reset, BIST on netlists, chain map), `make signoff`
 and `make handoff`, run from a clean clone for release 1.0.
 
-Open, in the order we expect to work on them (figures of top-s15, ninth
+Open, in the order we expect to work on them (figures of top-s17, tenth
 pass, unless named):
 
-- Setup at the top: -107.2 ps on 4 endpoints, three from `trv_data[1]`
-  behind six hold buffers of the ECO (top-e3); the committed ECO keeps hold
-  buffers off the drop nets and has not run yet. In the eighth pass the
-  lane bits missed by 3.2 ps (top-s13).
-- Clock slew (155.7 ps at TT against 60 ps) at the slot registers of the
-  writer's hold gates, which share leaf nets with their data registers in
-  another strip; the committed tree stage copies such gates (probe
-  top-c31), not yet routed.
+- Flat timing: 2 of 8 sessions fail (func and mbist setup -27.4 ps at SS
+  on 11 endpoints, `u_launch/slice_launch_slot[4]` into `u_slice3`'s slot
+  gates), where the top's sign-off reads +24.3 ps at the pin and the
+  partition +101.4 ps: the control inputs reach the partition pins with 200
+  to 310 ps of slew, which the partition view, written at an ideal input
+  transition, does not carry.
 - The macros check: the top is laid out with its own copy of the partition
   abstract without the M6 obstruction (pending row `hrm_top:macros`).
-- Flat timing: 3 of 8 sessions fail on top-r14 (func and mbist setup
-  -50.0 ps at SS on the lane bits into `u_slice3`, capture hold -8.0 ps at
-  FF; 7 of 8 in the release); the lane gap comes from the 372 ps slew at the
-  south lane pins, which the partition view does not carry. Not run on the
-  ninth pass.
+- A release from one `make signoff` of the tenth-pass flow has not been
+  run; `record` passes only in such a run (`TOP_RECORD=--record`).
+- The ECO now leaves router markers in its database for the sign-off's
+  routing check: top-e4 (ninth pass) stopped on one M6 short at
+  `u_slice0`'s west edge, beside the west column's VSS stripe on M7, whose
+  cause is not fixed.
 - The flow SDC still times the scan links between partitions and the scan
   enable at the core period, which func does not; the top's tree stage is
   not bit-exact from run to run.
-- A release from one `make signoff` of the ninth-pass flow has not been run.
-  A clean-clone `make signoff` of the eighth-pass flow (1ccced0) rebuilt the
-  partition byte-identical to slice-r12 and the top identical to top-r14 up
-  to global route, and was stopped in the top's route.
 
 ## Outside the sign-off command
 
