@@ -226,6 +226,9 @@ top-r17     ca9ec33  routed        -57.5    -1.10    -5.7    -        0      -  
 top-e5      9c56f2b  ECO           -11.3    -0.02    +7.7    -        0      4,216 um2  ECO of top-r17: 633 swaps (119 hold-buffer steps), 97 to 3 setup endpoints (scan links in the flow SDC); 383 nets routed again, no violation
 top-s17     9c56f2b  sign-off run  +13.2    -        +5.1    -        0      4,216 um2  on top-e5: SIGNOFF FAIL, 25 pass; slack and clocks fail only on pending rows that nothing fills (removed), record (no --record); open macros; clock slew 36.3 ps, port skew 29.6 ps; IR 1.01% at 63.7 mW
 top-s17s    9c56f2b  sign-off run  +13.2    -        +5.1    -        0      4,216 um2  shift workload: the same, 25 pass; IR 0.71% at 43.4 mW; flat timing on top-s17: 2 of 8 sessions fail (controls -27.4 ps)
+top-e6      -        ECO           -11.3    -0.03    +7.8    -        0      4,223 um2  top-r17's ECO with a 120 ps slew limit on the partitions' control inputs: 42 buffers in 27 nets, pin slew 183 to 49 ps mean; not kept
+top-s18     -        sign-off run  -11.3    -        +5.1    -        0      4,223 um2  on top-e6: setup -11.3 ps at u_slice3/launch_slot[5] behind a repair buffer; flat timing 2 of 8, controls -44.7 ps (27 endpoints)
+top-s18s    -        sign-off run  -11.3    -        +5.1    -        0      4,223 um2  shift workload: the same
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3

@@ -150,3 +150,35 @@ Own checks on top-e5
 
 The layout picture of top-e5 is ``runs/hrm_top_route_r17.png``: the drops
 run straight on M7 over both rows, and the relays stand in the row channel.
+
+Slew limit on the control inputs in the ECO (top-e6, top-s18, top-s18s; failed)
+------------------------------------------------------------------------------
+
+An attempt at the control class of flat timing, run from top-r17's routed
+database in a working clone and not kept in the flow. The ECO read copies
+of the partition views in which ``rst_n``, ``launch_valid``,
+``launch_slot``, ``rec_ready``, ``prune_en`` and ``mbist_start`` carried
+``max_transition : 120`` ps, written by a small generator that stopped on a
+pin name that the views lack and on views that already carry a limit (both
+seen to fail once); every other stage and the sign-off read the views as
+written. The ECO found 40 slew misses, inserted 42 buffers in 27 nets and
+routed 448 nets again with no violation (52.9 minutes, 21.4 GB).
+
+.. code-block:: text
+
+   slew at the 52 control pins, SS, routed SPEF     top-e5            top-e6
+   mean / max                                        183.1 / 341.6 ps  49.2 / 111.9 ps
+   sign-off setup, func and mbist SS                 +13.2 ps          -11.3 ps (u_slice3/launch_slot[5], 1 endpoint)
+   flat timing, func and mbist SS                    -27.4 ps, 11      -44.7 ps, 27 endpoints
+   hold, clocks, electrical, routing, IR             pass              pass (IR 1.01%)
+
+The slew went down, and the partition's input buffer behind
+``launch_slot[5]`` took 60.8 ps with its wire in flat timing against 117.1
+ps behind ``launch_slot[4]`` in top-e5, but the buffer that repair put in
+front of the pin (``wire11714``, 61.6 ps) cost the top as much, and the
+ECO's later repair, with threshold swaps and sizing only, did not win it
+back. Flat timing reads the joined path 33.4 ps worse than the top's
+sign-off reads it at the pin (-44.7 against -11.3 ps) with 55 ps of slew
+there, against 51.7 ps worse in top-e5 (-27.4 against +24.3 ps): slew is not
+the whole of the gap for this class, and its other part is not analysed.
+The flow keeps top-e5's ECO.

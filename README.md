@@ -125,7 +125,11 @@ pass, unless named):
   gates), where the top's sign-off reads +24.3 ps at the pin and the
   partition +101.4 ps: the control inputs reach the partition pins with 200
   to 310 ps of slew, which the partition view, written at an ideal input
-  transition, does not carry.
+  transition, does not carry. A slew limit of 120 ps on those pins in the
+  ECO (top-e6) cut their slew but cost as much in repair buffers: flat
+  timing -44.7 ps and sign-off setup -11.3 ps; not kept. Flat timing still
+  read that path 33.4 ps worse than the top's sign-off at the pin, with
+  55 ps of slew there; that part of the gap is not analysed.
 - The macros check: the top is laid out with its own copy of the partition
   abstract without the M6 obstruction (pending row `hrm_top:macros`).
 - A release from one `make signoff` of the tenth-pass flow has not been
