@@ -182,3 +182,27 @@ sign-off reads it at the pin (-44.7 against -11.3 ps) with 55 ps of slew
 there, against 51.7 ps worse in top-e5 (-27.4 against +24.3 ps): slew is not
 the whole of the gap for this class, and its other part is not analysed.
 The flow keeps top-e5's ECO.
+
+The partition views carry no timing derate (probe ``vexp``)
+-----------------------------------------------------------
+
+The setup number of ``launch_slot[5]`` in ``hrm_slice_slow`` is 250.7 ps
+(rise), and the flat path of top-e6 needs about 284.1 ps at the pin: 384.1 ps
+of data from the pin (at its arrival in the top's report) to the slot gate's
+enable, 47.3 ps of gate setup, less
+147.3 ps of clock from the partition's clock pin to the gate. Without the
+5% late derate on the data and the 5% early derate on the clock, the same
+path gives 365.8 + 47.3 - 155.1 = 258.0 ps, within 7.3 ps of the view. A
+probe wrote the slow view of slice-r12 three times in one session, as
+``flow/scripts/views.tcl`` does, with the partition SDC's derates (0.95 and
+1.05), with every derate set to 1.0, and with a late derate of 1.2: the
+three files differ only in their library name, and ``launch_slot[5]`` reads
+250.7 and 231.9 ps in each. ``write_timing_model`` leaves
+``set_timing_derate`` out, so every arc of the partition views is written
+at nominal delay, and the top's sign-off, which times the partitions by
+their views as given, reads boundary paths into a partition better than
+flat timing by about 5% of the partition's own data and clock delays (about
+26 ps on this path). This, with the slew at the pin, accounts for the
+control class of flat timing. Neither the views nor the top were changed
+for it in this pass; a view written with derated arcs would move the top's
+sign-off figures on every partition boundary toward flat timing's.

@@ -129,7 +129,11 @@ pass, unless named):
   ECO (top-e6) cut their slew but cost as much in repair buffers: flat
   timing -44.7 ps and sign-off setup -11.3 ps; not kept. Flat timing still
   read that path 33.4 ps worse than the top's sign-off at the pin, with
-  55 ps of slew there; that part of the gap is not analysed.
+  55 ps of slew there: `write_timing_model` leaves the 5% derates out of the
+  partition views (a probe wrote the same view with derates 1.0, 1.05 and
+  1.2 and got the same arcs), so the top's sign-off reads every path into a
+  partition about 5% of the partition's own delays better than flat timing
+  (about 26 ps on `launch_slot[5]`). The views are not yet corrected.
 - The macros check: the top is laid out with its own copy of the partition
   abstract without the M6 obstruction (pending row `hrm_top:macros`).
 - A release from one `make signoff` of the tenth-pass flow has not been
