@@ -137,7 +137,9 @@ rebuilt on the new RTL.
        the axi_clk registers came 0.6 ns after the core_clk registers
        whenever scan_clk0 passed the muxes. The fourth-pass tree balances
        the mux inputs in front of the muxes: 401.9 against 392.8 ps in the
-       capture probe (run top-c16, not yet routed or signed off).
+       capture probe (run top-c16). Routed and signed off since: capture
+       hold +5.1 ps at FF, and port skew 36.9 ps at SS in capture, inside
+       the 50 ps of the integration notes (top-s17, ``top_tenth_pass.rst``).
        The scan shift simulation through all 8 chains passes on the final
        netlists of both levels (runs/own_checks.rst)
    * - R10
