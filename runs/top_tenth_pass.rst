@@ -203,6 +203,21 @@ at nominal delay, and the top's sign-off, which times the partitions by
 their views as given, reads boundary paths into a partition better than
 flat timing by about 5% of the partition's own data and clock delays (about
 26 ps on this path). This, with the slew at the pin, accounts for the
-control class of flat timing. Neither the views nor the top were changed
-for it in this pass; a view written with derated arcs would move the top's
-sign-off figures on every partition boundary toward flat timing's.
+control class of flat timing. A second probe timed slice-r12 in the same
+view session with every input at zero input delay, once with the SDC's
+derates and once with them at 1.0; the worst setup slack from each of its
+586 input pins moves by up to:
+
+.. code-block:: text
+
+   launch_slot 30.9   rec_ready 29.2   launch_valid 25.7   rst_n 23.2
+   scan_en     23.0   mbist_start 21.9 prune_en 19.4       lane_valid 16.2
+   scan_in     15.8   lane_box 15.2    lane_data 12.5 ps
+
+That is how much better than flat timing the top's sign-off reads the paths
+into each pin class. The top's worst setup, +13.2 ps, is larger than the
+lane bits' share and smaller than the control inputs', as flat timing
+found. Neither the views nor the top were changed for it in this pass; a
+view written with derated arcs, for each pin the period less the setup
+uncertainty less the derated slack at zero input delay, would move the top's
+sign-off on every partition boundary to flat timing's figures.
