@@ -66,7 +66,10 @@ are now removed, `record` because the runs were not recorded, and `macros`
 stays open on its pending row. Flat timing fails 2 of 8 sessions (func and
 mbist at SS, -27.4 ps on 11 control inputs of the south partitions); the
 own checks otherwise pass. No clean-clone `make signoff` of this flow has
-run, so these are not release figures.
+run, so these are not release figures. The sign-off times the partitions by
+their views, which `write_timing_model` writes without the partition SDC's
+derates, so its figures on paths into a partition read up to 30.9 ps better
+than flat timing's (see the open list).
 
 The RTL is frozen at commit 611d05e, with the reviewed changes C3, C4 and C9
 of the closure review after it. The floorplan uses a die of 224.208 x
