@@ -96,7 +96,8 @@ $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_place.odb flow/scripts/groute_top.tcl 
 # These stages load the slow and the fast corner together.
 TOP_BACK_END := flow/scripts/setup_corners.tcl flow/common.mk $(TOP_CONFIG) flow/hrm_top/layer_rc.tcl $(TOP_SDC) $(TOP_VIEWS)
 
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb flow/scripts/cts_top.tcl flow/scripts/clock_balance.tcl $(TOP_BACK_END)
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb flow/scripts/cts_top.tcl flow/scripts/clock_balance.tcl \
+	flow/scripts/hold_allowance.tcl $(TOP_BACK_END)
 	$(call TOP_STAGE,flow/scripts/cts_top.tcl,6_1_cts,6)
 	$(call TOP_STAGE,flow/scripts/cell_report.tcl,6_1_cells,4) STAGE_DB=6_1_cts.odb
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] hold_allowance.tcl]
 
 read_db $::env(RESULTS_DIR)/5_place.odb
 read_checked_sdc $::env(SDC_FILE)
@@ -559,7 +560,7 @@ unset_dont_use $slvt
 set_flow_dont_use
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 40 -skip_buffer_removal
 set_dont_use $slvt
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_hold_on_branches -hold_margin 10 -max_buffer_percent 20
 unset_dont_use $slvt
 set_flow_dont_use
 detailed_placement

@@ -398,21 +398,18 @@ if {$repair_setup} {
 if {$hold_short > 0} {
   set slvt [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $slvt
-  # The top's lane drop nets carry about 200 um of M7 from a BUFx12f each;
-  # hold repair put three BUFx2 on lane_drop_net_222 and three more on its
-  # port net, and trv_data[1] missed setup by 102.1 ps once routed (run
-  # top-e3). Those nets and the relay nets after them take no hold buffer
-  # here.
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {[regexp {^lane_(drop|relay)_net_} [$net getName]] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-  repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_buffer_removal
-  foreach net $held_nets {
-    $net setDoNotTouch 0
+  # At the top, hold is repaired as in the tree and global-route stages
+  # (repair_hold_on_branches, hold_allowance.tcl): the nets from a lane port
+  # to its drops take no hold buffer, so that each buffer delays only the
+  # partition pin that needs it, and the scan paths, which no sign-off mode
+  # times at the core period, are left out of the setup guard. Until the
+  # eleventh pass the drop and relay nets were held here instead, after hold
+  # repair had put three BUFx2 on a drop net of 200 um (top-e3); the drops
+  # end at a relay after about 105 um since the tenth pass.
+  if {[llength [info procs repair_hold_on_branches]] > 0} {
+    repair_hold_on_branches -hold_margin 10 -skip_pin_swap -skip_buffer_removal
+  } else {
+    repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_buffer_removal
   }
   unset_dont_use $slvt
   set_flow_dont_use

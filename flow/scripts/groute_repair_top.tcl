@@ -111,7 +111,7 @@ report_worst_slack -min
 report_tns -min
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_hold_on_branches -hold_margin 10 -max_buffer_percent 20
 set_dont_use $hold_cells
 unset_dont_use $slvt
 set_flow_dont_use

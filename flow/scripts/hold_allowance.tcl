@@ -110,3 +110,93 @@ proc set_hold_allowances {} {
     $skew ps minimum delay from them, $axi ps uncertainty on [dict size $axi_pins] AXI register clock pins"
   return [expr {2 * [llength $slices] + [dict size $axi_pins]}]
 }
+
+# HOLD REPAIR ON THE LANE BRANCHES
+# The resizer's hold repair walks each missing path from its start and puts
+# its buffer on the first driver that it may touch and whose loads miss hold
+# (RepairHold::repairEndHold). On a lane bit that is the port net or the
+# input buffer's net, which feed the drops to both rows: the buffer that the
+# north partition's pin needs then delays the south pin too, which is the
+# setup-critical one. trv_data[96] reached u_slice3 through a 251.2 ps
+# HB4xp67 on its input buffer's net and missed setup by 110.4 ps (top-g40).
+# The nets from the port to each drop are therefore held while hold is
+# repaired, so that a buffer goes on the drop or relay net of the pin that
+# needs it.
+# The repair also keeps a buffer only while the worst setup slack of the
+# block does not fall, and with the flow SDC that worst slack lies on a path
+# that no sign-off mode times at the core period: a scan link into a
+# partition (u_slice2/scan_in[2], -74.8 ps after the tree stage's setup
+# repair) or a scan_en pin (u_slice1/scan_en, -108.3 ps in top-g40). Buffers
+# could then take any other path down to it. The flow times both on core_clk
+# only to give repair the shift paths and the clock gates' test enables: the
+# sign-off SDCs hold scan_en at 0 (func, mbist) or 1 (shift) by case
+# analysis, time it in capture from scan_clk0 at a 5 ns period with 2 ns of
+# input delay, and time the scan links in shift at the 5 ns scan period.
+# While hold is repaired, the setup paths from scan_en and into the scan
+# inputs of the registers and partitions are left out of the block's worst
+# slack, and put back after.
+proc lane_trunk_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match lane_drop_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL" \
+          || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error "hold repair: no lane drop found"
+  }
+  return [dict values $nets]
+}
+
+proc scan_setup_ends {} {
+  set ends [concat [get_pins -quiet u_slice*/scan_in*] [get_pins -quiet */SI]]
+  if {[llength $ends] == 0} {
+    error "hold repair: no scan input found"
+  }
+  return $ends
+}
+
+proc repair_hold_on_branches {args} {
+  set held {}
+  foreach net [lane_trunk_nets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set scan_ends [scan_setup_ends]
+  set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to $scan_ends
+  puts "hold repair: [llength $held] lane trunk nets held; worst setup [format %.1f $setup_before]\
+    ps, [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps without the paths from scan_en\
+    and into [llength $scan_ends] scan inputs"
+  repair_timing -hold {*}$args
+  set scoped_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  unset_path_exceptions -setup -to $scan_ends
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "hold repair: worst setup after [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    [format %.1f $scoped_after] ps without the scan paths"
+}

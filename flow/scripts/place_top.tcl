@@ -395,11 +395,15 @@ place_lane_cells
 # ideal input transition, does not carry; flat timing read the lane bits into
 # u_slice3 50.0 ps short (top-r14). Each drop is therefore cut in the row
 # channel, straight below its north pin: the drop buffer drives the north pin
-# and about 105 um of M7 to a BUFx6f relay, and the relay the other half to
+# and about 105 um of M7 to a relay, and the relay the other half to
 # the south pin. The relays are staggered over the channel's rows as the drop
 # buffers are over the north strip, and their nets are held from buffering
-# until placement ends, like the drop nets.
-set relay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+# until placement ends, like the drop nets. A BUFx6f relay drove its 36.8 fF
+# in 81.0 ps and left 164.9 ps of slew at the south pin (trv_data[537] at SS,
+# top-e5 read with the partition views that carry the derates and a check
+# per input slew), which those views charge to the partition; the relay is
+# therefore a BUFx12f.
+set relay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set relay_bottom [[[$block findInst u_slice2] getBBox] yMax]
 set relay_top [[[$block findInst u_slice0] getBBox] yMin]
 set relay_rows {}
