@@ -358,6 +358,9 @@ test modes (``runs/top_seventh_pass.rst``); these notes give the release's
 figures. Since then, ``signoff/pending`` has lost the ``hrm_top:slack``,
 ``hrm_top:clocks`` and ``hrm_top:electrical`` rows: on the tenth pass
 (top-s17, commit 9c56f2b's files in a working clone, not a release run)
-nothing failed under them. It keeps ``hrm_top:macros`` and
-``flat_timing`` (2 of 8 sessions fail, -27.4 ps func and mbist SS on the
-control inputs of the south partitions; ``runs/top_tenth_pass.rst``).
+nothing failed under them. The ``flat_timing`` row went after the eleventh
+pass (top-s19, commit 9eb47bd's files in a working clone, not a release
+run), whose flat timing passed all 8 sessions on partition views that carry
+the derates (``runs/top_eleventh_pass.rst``); that pass fails ``routing`` on
+2 router markers at ``u_slice2``'s west edge, now the row
+``hrm_top:routing``. ``hrm_top:macros`` stays.

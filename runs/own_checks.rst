@@ -117,3 +117,16 @@ func SDC without the exception                   ``bad_func.sdc has no false pat
 func SDC with ``u_axi/*`` added to the exception ``bad_func2.sdc: u_axi/* in the false path is not a
                                                  partition's scan outputs``
 ================================================ ===========================================================
+
+Partition view checks
+---------------------
+
+``flow/scripts/views.tcl`` rewrites each input check of a partition view from
+the partition's own timing with the derates on (``top_eleventh_pass.rst``),
+and stops the stage when a written check and its nominal slack do not sum to
+one figure for every check of one type and clock. Its first ordering wrote
+the model before it took the slacks, which moves the session's slacks at a
+changed input slew; on slice-r12 at SS the stage then stopped with ``views:
+the model and this session disagree on 1895 checks`` (0.05 to 0.7 ps apart),
+exit 1. With the slacks taken first it passes at SS, FF and TT: 1,078.000 ps
+for setup and -8.000 ps for hold on all 2,344 checks.

@@ -229,8 +229,17 @@ top-s17s    9c56f2b  sign-off run  +13.2    -        +5.1    -        0      4,2
 top-e6      -        ECO           -11.3    -0.03    +7.8    -        0      4,223 um2  top-r17's ECO with a 120 ps slew limit on the partitions' control inputs: 42 buffers in 27 nets, pin slew 183 to 49 ps mean; not kept
 top-s18     -        sign-off run  -11.3    -        +5.1    -        0      4,223 um2  on top-e6: setup -11.3 ps at u_slice3/launch_slot[5] behind a repair buffer; flat timing 2 of 8, controls -44.7 ps (27 endpoints)
 top-s18s    -        sign-off run  -11.3    -        +5.1    -        0      4,223 um2  shift workload: the same
+top-p28     -        placement     0.0      0.0      -       -        -      -          partition views with derates and input-slew checks (32c156e); BUFx12f lane relays; floorplan of top-r17
+top-c33     -        tree          -75.0    -1.96    +8.7    -        -      4,144 um2  1,306 hold buffers; worst a scan link (u_slice2/scan_in[2])
+top-g40     -        GR, repair    -110.4   -11.31   -26.7   0        -      4,352 um2  hold repair put HB4xp67 on lane trunks (251.2 ps on trv_data[96]); 501 endpoints; not routed
+top-c34     -        tree          -75.0    -1.96    +8.7    -        -      4,144 um2  hold repair on the lane branches, scan paths out of its guard: same 1,306 buffers as top-c33
+top-g41     -        GR, repair    -100.0   -1.08    -2.4    0        -      4,359 um2  52 endpoints, the listed ones scan paths of the flow SDC; files of 9eb47bd but for one log line
+top-r18     -        routed        -77.4    -0.78    +0.5    -        4      4,359 um2  route of top-g41: 60.8 min on 12 threads, 44.2 GB peak; 4 markers at x 27.0 um (u_slice0 and u_slice2 west edges, M6 and M4); without the scan paths -53.7 ps (u_launch)
+top-e7      -        ECO           -117.0   -0.66    +10.0   -        2      4,366 um2  ECO of top-r18: 315 swaps (9 hold-buffer steps), 223 nets routed again (second attempt after DRT-1231); 2 h 45 min; the listed misses scan links of the flow SDC
+top-s19     -        sign-off run  +8.8     -        +8.8    -        2      4,366 um2  on top-e7, views of 32c156e: SIGNOFF FAIL, 26 pass; routing (2 markers at u_slice2's west edge), record (no --record); open macros; IR 1.20% at 64.5 mW; flat timing 8 of 8 pass (+5.1 ps, hold +3.8 ps)
+top-s19s    -        sign-off run  +8.8     -        +8.8    -        2      4,366 um2  shift workload: the same, 26 pass; IR 0.71%
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13) and ``top_tenth_pass.rst`` (runs top-p27 on). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13), ``top_tenth_pass.rst`` (runs top-p27 to top-s18s) and ``top_eleventh_pass.rst`` (runs top-p28 on). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.
