@@ -189,3 +189,16 @@ By class at func SS: controls +41.4 ps (-27.4 ps on top-e5), lanes
 +48.8 ps, records +47.9 ps, status +16.4 ps; the worst path is
 ``u_slice3``'s scan lockup 7 into ``u_lanes/ready_q`` (+5.1 ps). The
 ``flat_timing`` row is removed from ``signoff/pending``.
+
+Own checks (on top-e7)
+----------------------
+
+- ``make scan-path-proof``: PROVEN (32 partition scan outputs reach scan
+  inputs only, 8 scan_in bits of ``hrm_slice`` reach 8 scan flop inputs
+  only, 4 scan flop masters ignore SI with SE at 0).
+- ``make checks-sim`` on the final netlists: scan shift through all 8 chains
+  (9,636 shift cycles of 5 ns), the four-state reset check and BIST clean
+  and with the three injected faults pass.
+- ``signoff run --only drc``: PASS.
+- ``make targets``: 25 rows, none failed; top SLVT 1.5% (487 of 31,547
+  cells), top hold buffers 5.5% of cell area (2,735 buffers).
