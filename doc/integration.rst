@@ -128,11 +128,11 @@ block's ports.
 Resets
 ------
 
-Both reset pins are active low and asynchronous to either clock. Each passes
-through a two-flop synchronizer and a third register stage
-(``hrm_reset_sync``) that synchronize assertion as well as release, and both
-synchronizers run on ``axi_clk``, whose edges are also ``core_clk`` edges. A
-domain therefore enters reset at the third rising edge of ``axi_clk`` after
+Both reset pins are active low and asynchronous to either clock, and each must
+stay low for at least two ``axi_clk`` periods. Each passes through a two-flop
+synchronizer and a third register stage (``hrm_reset_sync``) that synchronize
+assertion as well as release, and both synchronizers run on ``axi_clk``,
+whose edges are also ``core_clk`` edges. A domain therefore enters reset at the third rising edge of ``axi_clk`` after
 its pin falls and leaves it at the third rising edge after the pin rises. The functional flops use the
 synchronized reset synchronously, so the clocks must run while a reset is
 asserted.
@@ -192,8 +192,8 @@ AXI4-Lite                      ``axi_clk``  1,220 ps      1,220 ps
 ``scan_in``, ``scan_out``      ``core_clk`` 500 ps        100 ps
 ============================== ============ ============= =============
 
-The small ``scan_out`` budget is there because the chains leave ``u_slice3``
-from a lockup latch that opens on the falling edge.
+The small ``scan_out`` budget is there because the chains leave the top's own
+lockup latches, which open on the falling edge.
 
 - ``core_rst_n``, ``axi_rst_n`` and ``mbist_en`` feed only synchronizers while
   ``test_mode`` is 0. The wire from each pin is bounded to 1,111 ps
@@ -274,7 +274,7 @@ test_mode  in    1     static. 1 selects the scan clocks and bypasses the reset 
 scan_en    in    1     1 in shift, timed as data in capture, 0 otherwise. Opens every clock gate
 scan_clk*  in    4     shift and capture clocks, one per phase
 scan_in    in    8     chain inputs, taken on phase 0
-scan_out   out   8     chain outputs, launched on phase 3
+scan_out   out   8     chain outputs, from the top's lockup latches on phase 0
 mbist_en   in    1     a rising edge starts memory BIST, held high until the result is read
 mbist_done out   1     every BIST engine has finished
 mbist_fail out   1     some macro failed
@@ -289,16 +289,26 @@ capture  1           data          the four scan clocks pulsed together         
 mbist    0           0             ``core_clk``, ``axi_clk``                    1
 ======== =========== ============= ============================================ ============
 
-There are eight chains. Each runs through the top's own segment on phase 0
-and then through ``u_slice0`` to ``u_slice3``, each partition on its own
-phase, with a lockup latch at the end of every segment. The chain lengths
+There are eight chains. Each runs through ``u_slice0`` to ``u_slice3``, each
+partition on its own phase, and then through the top's own segment on
+phase 0, with a lockup latch at the end of every segment. The chain lengths
 (2,388 to 2,393 flops), the segment order, the lockup latches and the
 inversion of each chain are listed in *Scan chains*, which ``make
-chain-map`` generates from the stitched databases. In shift the tester has
-2,000 ps of the 5 ns period outside the block at ``scan_in`` (on phase 0)
-and at ``scan_out`` (on phase 3), and it must hold both resets released. The
-scan shift simulation passes through all eight chains on the final netlists
-of the release run (9,636 shift cycles of 5 ns).
+chain-map`` generates from the stitched databases.
+
+In shift the tester must hold both resets released. ``scan_in`` is taken on
+phase 0. ``scan_out`` leaves the top segment's lockup latch, so it changes at
+the falling edge of ``scan_clk0``, 2.5 ns into the shift cycle plus the clock
+insertion delay (see Clocks). The tester has 2,000 ps of the 5 ns period
+outside the block at each of the two ports. It drives ``scan_in`` at most
+2.0 ns after the ``scan_clk0`` edge and strobes ``scan_out`` no earlier than
+3.0 ns after it.
+
+The lockup latch at the end of ``u_slice3`` passes a bit 1.25 ns after the
+next ``scan_clk0`` edge, so the top takes it one shift cycle later than the
+other phase steps would. A bit shifted in therefore reaches ``scan_out`` after
+the chain's flop count plus one shift cycles. The scan shift simulation passes through all eight chains on the
+final netlists of the release run (9,636 shift cycles of 5 ns).
 
 In capture the test controller pulses all four scan clocks together, at least
 one shift period after the last shift edge. The four pins are separate nets,

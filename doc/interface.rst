@@ -89,6 +89,9 @@ rbw_mask    out   32     one-hot lane within the half warp, bits ``[16*p+15 : 16
 rbw_data    out   1024   the 32-bit value repeated in all 16 lane slots, bits ``[512*p+511 : 512*p]``
 =========== ===== ====== =====================================================================
 
+Outside a core reset, once ``rbw_valid[p]`` is high, it and the write stay
+unchanged until ``rbw_ready[p]`` takes the write.
+
 Trace launch (west)
 ~~~~~~~~~~~~~~~~~~~
 
@@ -158,8 +161,9 @@ after its launch was taken, and none after its ray done. A result that arrives
 for a slot that is not active is dropped and counted (see errors).
 
 ``launch_ready`` may fall for a cycle when the writer reads the destination
-bank that the held launch needs. The block takes at least one launch every
-two cycles in any case, and one a cycle when no record is being written.
+bank (one per slice, selected by ray bits [1:0]) of the oldest launch not yet
+checked. The block takes at least one launch every two cycles in any case,
+and one a cycle when no record is being written.
 
 Lane words and slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -178,8 +182,9 @@ if there is one, else the head of the FIFO. A box can therefore be issued in
 the cycle after the edge that took it, and any other word in the cycle after
 the next edge at the earliest. A ray done at
 the FIFO head waits while the slice's drain buffer (four records) has no slot
-that is not yet promised to a ray done already issued. A message that is not
-issued stays at its head.
+that is not yet promised to a ray done already issued. A waiting ray done can
+issue in the cycle after the edge at which the writer takes a record of its
+slice. A message that is not issued stays at its head.
 
 ``trv_ready`` is one registered signal for all four lanes. It is high for the
 next edge when, for every slice, the FIFO will have at least four free places
@@ -188,8 +193,10 @@ words taken at this edge and the box issued in this cycle, and assuming that
 the FIFO issues nothing in this cycle. Words in the lane register count in
 the queue that they go to. It is low while ``mbist_en`` is high,
 and while the core domain is in reset. When words spread evenly, one to each
-slice every cycle, ``trv_ready`` never falls: the block then sustains four
-results a cycle.
+slice every cycle, with at most one ray done in sixteen words of each slice,
+evenly spaced, and the write ports ready, ``trv_ready`` never falls. The block
+then sustains four results a cycle, whether the records go to both ports or
+all to one.
 
 Distances
 ~~~~~~~~~
@@ -231,7 +238,9 @@ entry distance is not a NaN, and the entry distance is strictly greater than
 the ray's closest distance. Hits that are still queued in the FIFO are not
 seen, so the answer may be 0 where a later look would give 1. It is never 1
 where the closest hit of all issued messages would give 0. A box for a slot
-that is not active is answered with ``prune_skip`` 0.
+that is not active is answered with ``prune_skip`` 0. A box taken after the
+response of a CTRL write sees the new ``prune_en``, and a box taken before it
+may see either value.
 
 Answer latency is counted from the edge that takes the box (edge 0). The answer
 is valid in the cycle before edge ``5 + k``, where ``k`` is the number of boxes
@@ -266,8 +275,9 @@ The writer looks up the ray's destination and writes field ``i`` to register
 field 0 first, one write a cycle, on the port of the ray's lane. ``rbw_mask``
 has the one bit of ``launch_lane`` modulo 16. The writes of one record are not
 interleaved with those of another record on the same port. Records of
-different rays may be written in any order, and the two ports work
-independently. A record with no field set writes nothing.
+different rays may be written in any order. Each slice passes its records to
+the writer in order, so a record can wait behind an earlier record of its
+slice for the other port. A record with no field set writes nothing.
 
 A record is finished when its last write is taken, or, with no field set,
 when the writer takes it. The ray's active bit then clears, so the ray can be
@@ -277,8 +287,14 @@ cycle in which a refused last launch finds the count already at zero. A
 completed warp is marked pending, and ``launch_done_valid`` reports one pending
 warp a cycle, lowest warp number first, within 16 cycles of its completion
 when no other warp is pending. Each completion is reported exactly once.
-Launches for a warp after its last launch and before its report are counted
-and delay the completion until their records are written.
+
+A launch taken before the edge at which ``launch_done_valid`` rises for its
+warp counts toward that completion, and one taken at that edge or later starts
+a new round. A stored launch delays the completion until its record is
+finished. A warp's report also waits while a launch for that warp, taken
+before the report, has not yet reached the warp counts. A launch reaches them
+two cycles after it is taken, or later while it waits in the launch buffer
+behind a writer read of a destination bank.
 
 Where requests meet
 -------------------
@@ -291,13 +307,16 @@ repeat hits on one ray in consecutive cycles       each compares against every e
 box against hits still queued in the FIFO          the box is answered ahead of them and does not see them
 box against hits issued before it                  the answer sees all of them
 instance message against a hit in flight           the hit keeps the instance it read when issued
-ray done against writer backpressure               records wait in the drain buffer; a fifth ray done waits at the FIFO head and stops the FIFO, boxes go on, and ``trv_ready`` falls when the FIFO fills
+ray done against writer backpressure               records wait in the drain buffer (four a slice) and in the writer, which takes a
+                                                   slice's next record at the edge after it presents the last write of the one
+                                                   before. The next ray done waits at the FIFO head and stops the FIFO, boxes go
+                                                   on, and ``trv_ready`` falls when the FIFO fills
 launch against a writer read of the same bank      the writer reads first; the launch waits one cycle
 launch taken at the edge that takes the last       taken or refused; the order is free. A launch taken at any
 write of the same ray's record                     later edge is taken
 launch of an active ray                            refused and counted; ``launch_last`` still recorded
 two warps complete in one cycle                    both are marked pending; reported on successive cycles
-a second last launch while its warp is pending     one report
+a second last launch before its warp's report      one report
 one warp finishing on both ports in one cycle      the count falls by two; one completion
 AXI write and read of one register                 a read issued after a write's response sees the write
 counter event in the cycle a write clears it       the counter reads 1 after the clear
@@ -321,7 +340,7 @@ address name           access reset      contents
 0x000   ID             RO     0x48524D31 block identifier
 0x004   CTRL           RW     0x00000001 bit 0 ``prune_en``, other bits read 0
 0x008   STATUS         RO     0x00000000 bit 0 BIST done, bit 1 BIST fail, bits [31:16] failing-macro mask
-0x00C   LAUNCH_REFUSED RC     0x00000000 bits [15:0] refused launches, saturating
+0x00C   LAUNCH_REFUSED RC     0x00000000 bits [15:0] refused launches, saturating, other bits read 0
 0x010   SLICE_ERR0     RC     0x00000000 slice 0: bits [15:0] inactive-slot results, [31:16] unknown types, each saturating
 0x014   SLICE_ERR1     RC     0x00000000 slice 1, as above
 0x018   SLICE_ERR2     RC     0x00000000 slice 2, as above
@@ -347,12 +366,13 @@ instance array (256x32) and the payload array (256x128), and in the top the
 four destination banks. ``mbist_en`` is synchronized into the core domain.
 While it is high, ``trv_ready`` and ``launch_ready`` are low. ``mbist_done``
 rises when every engine has finished and stays high, with ``mbist_fail`` and
-STATUS, until ``mbist_en`` falls. The failing-macro mask has bit ``3*s`` for
-slice ``s``'s closest array, ``3*s+1`` for its instance array, ``3*s+2`` for
-its payload array and ``12+s`` for destination bank ``s``. Because
-``mbist_en`` is synchronized, ``trv_ready`` and ``launch_ready`` fall at the
-third ``core_clk`` edge after it rises and return at the third edge after it
-falls.
+STATUS, until ``mbist_en`` falls. It is first sampled high at the 2,566th
+``core_clk`` edge after the first edge that samples ``mbist_en`` high. The
+failing-macro mask has bit ``3*s`` for slice ``s``'s closest array, ``3*s+1``
+for its instance array, ``3*s+2`` for its payload array and ``12+s`` for
+destination bank ``s``. Because ``mbist_en`` is synchronized, ``trv_ready``
+and ``launch_ready`` fall at the third ``core_clk`` edge after it rises and
+return at the third edge after it falls.
 
 BIST must be started with no ray active. It leaves the arrays' contents
 undefined. A ray launched after BIST behaves as after reset, because a slot's
@@ -371,7 +391,9 @@ the domain and the gating of the domain's ports switch at that edge, so a
 port closes in the same cycle in which the logic behind it enters reset. The AXI readies,
 which must also close with the core reset, are timed against ``axi_clk``, and
 a core reset that began between two ``axi_clk`` edges could not reach them in
-time. The core synchronizer therefore runs on ``axi_clk`` too.
+time. The core synchronizer therefore runs on ``axi_clk`` too. Because
+assertion is sampled as well, each reset pin must stay low for at least two
+``axi_clk`` periods.
 
 A core reset alone clears every ray, warp count, pending completion, queue,
 drain buffer, counter and CTRL, and holds ``trv_ready``, ``launch_ready``,
@@ -381,7 +403,10 @@ core reset completes with its response. A write whose effect would fall inside
 the reset is lost.
 
 An AXI reset alone clears the AXI front end and holds all AXI ready and valid
-outputs low. Configuration, counters and traffic are untouched.
+outputs low. Configuration, counters and traffic are untouched. A write whose
+AW and W were both accepted at or before the edge at which the front end
+enters reset takes effect, and its response is lost if the master has not yet
+taken it. A write with only one of them accepted has no effect.
 
 In the first cycle after a reset ends, every port accepts transfers.
 

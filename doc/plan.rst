@@ -549,8 +549,11 @@ hold margin (2.50 - 1.25)                                 1.25 ns
 setup margin (6.25 - 2.50)                                3.75 ns
 ========================================================= ========
 
-The step from ``u_slice3`` back to the top is the same, because phase 0
-follows phase 3 by a quarter period. Seen from a partition's clock,
+The step from ``u_slice3`` back to the top has the same margins, because
+phase 0 follows phase 3 by a quarter period. It adds one shift cycle to the
+chain, though. Shift cycles start at the ``scan_clk0`` edge, so the phase 0
+edge that takes the bit, 6.25 ns after the launch, opens the cycle after
+next. Seen from a partition's clock,
 ``scan_in`` of ``u_slice1`` to ``u_slice3`` changes 1.25 ns after its edge,
 while ``scan_in`` of ``u_slice0`` comes from the tester, at most 2.0 ns after
 ``scan_clk0``. ``scan_out`` of every segment changes 2.5 ns after the edge of
