@@ -7,6 +7,8 @@ package hrm_model_pkg;
   localparam int COUNT_SLACK = 8;               // edges from an event to its counter register
   localparam int REPORT_TIME = 16;
   localparam int LATE_REPORT = 4000;            // completion behind a zero-field record
+  localparam int LAUNCH_REACH = 2;              // edges from a launch to the warp counts
+  localparam int LAUNCH_WAIT  = 2;              // more while records may read the banks
 
   // DISTANCES AND RECORD FIELDS
 
@@ -237,13 +239,28 @@ package hrm_model_pkg;
     int warp;
     int edge_index;
     int deadline;
-    bit by_launch;
+    int due_edge;                // report owed at this edge, behind a warp that completed with it
     bit unconfirmed;
     bit flagged;
 
     function new();
-      flagged = 0;
+      due_edge = -1;
+      flagged  = 0;
     endfunction
+  endclass
+
+  // The warp side of a launch, settled one edge late, once the report it may precede is known.
+  class launch_event;
+    int warp;
+    int edge_index;
+    bit accepted;
+    bit last;
+  endclass
+
+  // Edges at which a launch taken before them has not yet reached the warp counts.
+  class launch_hold;
+    int taken;
+    int reach;
   endclass
 
   class ctrl_change;
@@ -297,15 +314,19 @@ package hrm_model_pkg;
     int              port_record     [2];
     int              warp_count      [WARPS];
     int              warp_unconfirmed[WARPS];
-    bit              warp_last       [WARPS];
-    int              last_launch_edge[WARPS];
+    bit              warp_last       [WARPS];   // cleared by the report, not by the completion
+    launch_hold      warp_holds      [WARPS][$];
     int              unconfirmed_rays[WARPS][$];
     int              unconfirmed_done[WARPS][$];
     completion_entry completions     [$];
+    launch_event     launch_news     [$];
     int              touched_warps   [$];
     int              writes_seen;
     int              records_seen;
     int              reports_seen;
+    int              delayed_completions;   // pending completions that a counted launch took back
+    int              repeated_lasts;        // last launches for a warp already pending
+    int              held_reports;          // reports another warp passed or that came late, held by a launch
 
     // registers
     event_counter    refused;
@@ -337,6 +358,9 @@ package hrm_model_pkg;
       writes_seen     = 0;
       records_seen    = 0;
       reports_seen    = 0;
+      delayed_completions = 0;
+      repeated_lasts      = 0;
+      held_reports        = 0;
       refused     = new();
       foreach (inactive[s]) begin
         inactive[s] = new();
@@ -390,11 +414,12 @@ package hrm_model_pkg;
         warp_count[w]       = 0;
         warp_unconfirmed[w] = 0;
         warp_last[w]        = 0;
-        last_launch_edge[w] = -1;
+        warp_holds[w].delete();
         unconfirmed_rays[w].delete();
         unconfirmed_done[w].delete();
       end
       completions.delete();
+      launch_news.delete();
       touched_warps.delete();
       refused.restart(at_edge);
       ctrl_history.delete();
@@ -444,7 +469,7 @@ package hrm_model_pkg;
 
     // Zero-field records of a warp without its last launch are never confirmed, and do not count.
     function bit idle();
-      if (records.size() != 0 || completions.size() != 0)
+      if (records.size() != 0 || completions.size() != 0 || launch_news.size() != 0)
         return 0;
       for (int s = 0; s < SLICES; s++)
         if (boxes[s].size() != 0 || answers[s].size() != 0 || issued_low[s] != accepted[s])
@@ -482,7 +507,14 @@ package hrm_model_pkg;
         low_before[s]  = issued_low[s];
         high_before[s] = issued_high[s];
       end
+      for (int w = 0; w < WARPS; w++)
+        while (warp_holds[w].size() > 0 && warp_holds[w][0].reach < at_edge - 1)
+          void'(warp_holds[w].pop_front());
+
+      // A report that a launch holds back gets one more cycle for every cycle it is held.
       foreach (completions[i]) begin
+        if (held(completions[i].warp, at_edge - 1, -1))
+          completions[i].deadline++;
         if (!completions[i].flagged && at_edge > completions[i].deadline) begin
           completions[i].flagged = 1;
           fail($sformatf("warp %0d completed at edge %0d and was not reported by edge %0d",
@@ -542,38 +574,117 @@ package hrm_model_pkg;
       end
     endfunction
 
+    // A report seen before this edge rose at the edge before it. Launches taken before that edge
+    // count toward the completion it reports, and one taken at that edge starts the next round,
+    // so the warp side of a launch is settled only after the report has been checked.
     function void check_launch_done(bit valid, logic [5:0] warp);
+      int rise_edge;
+      rise_edge = edge_index - 1;
+      check_due(valid, int'(warp), rise_edge);
+      if (valid)
+        take_report(int'(warp), rise_edge);
+      settle_launches();
+    endfunction
+
+    function void take_report(int warp, int rise_edge);
       int              found;
       completion_entry entry;
-      if (!valid)
-        return;
-      found = -1;
-      foreach (completions[i]) begin
-        if (completions[i].warp == warp && completions[i].edge_index < edge_index) begin
-          found = i;
-          break;
-        end
-      end
+      found = completion_of(warp);
       if (found < 0) begin
-        fail($sformatf("launch_done for warp %0d, which has not completed", warp));
+        fail($sformatf("launch_done for warp %0d, which has no completion to report", warp));
         return;
       end
       entry = completions[found];
       completions.delete(found);
-      if (edge_index > entry.deadline && !entry.flagged)
-        fail($sformatf("warp %0d reported at edge %0d, completed at %0d", warp, edge_index, entry.edge_index));
       foreach (completions[i]) begin
-        if (completions[i].warp < warp && completions[i].edge_index <= entry.edge_index &&
-            completions[i].by_launch == entry.by_launch && !completions[i].unconfirmed && !entry.unconfirmed)
-          fail($sformatf("warp %0d reported before warp %0d, pending since edge %0d",
-                         warp, completions[i].warp, completions[i].edge_index));
-        if (completions[i].edge_index < edge_index)
-          completions[i].deadline++;
+        if (completions[i].warp < warp && completions[i].edge_index <= entry.edge_index && !completions[i].flagged &&
+            !completions[i].unconfirmed && !entry.unconfirmed) begin
+          if (held(completions[i].warp, rise_edge, completions[i].edge_index))
+            held_reports++;
+          else
+            fail($sformatf("warp %0d reported before warp %0d, pending since edge %0d",
+                           warp, completions[i].warp, completions[i].edge_index));
+        end
+        if (completions[i].warp > warp && completions[i].edge_index == entry.edge_index &&
+            !completions[i].unconfirmed && !entry.unconfirmed && completions[i].due_edge < 0)
+          completions[i].due_edge = edge_index + 1;
+        completions[i].deadline++;
       end
+      warp_last[warp] = 0;
       if (entry.unconfirmed)
         confirm_warp(warp);
       reports_seen++;
       reported_warps.push_back(warp);
+    endfunction
+
+    // Two warps that complete at one edge are reported in successive cycles, unless a lower
+    // warp takes the cycle or a launch holds the report back.
+    function void check_due(bit valid, int warp, int rise_edge);
+      foreach (completions[i]) begin
+        if (completions[i].due_edge != edge_index || (valid && completions[i].warp == warp))
+          continue;
+        if (valid && warp < completions[i].warp) begin
+          completions[i].due_edge++;
+        end else begin
+          completions[i].due_edge = -1;
+          if (held(completions[i].warp, rise_edge, completions[i].edge_index))
+            held_reports++;
+          else
+            fail($sformatf("warp %0d completed at edge %0d with a lower warp and was not reported in the cycle after it",
+                           completions[i].warp, completions[i].edge_index));
+        end
+      end
+    endfunction
+
+    function void settle_launches();
+      launch_event news;
+      int          found;
+      while (launch_news.size() > 0) begin
+        news = launch_news.pop_front();
+        found = completion_of(news.warp);
+        if (news.accepted) begin
+          warp_count[news.warp]++;
+          if (found >= 0) begin
+            completions.delete(found);
+            delayed_completions++;
+          end
+        end else if (news.last && found >= 0) begin
+          repeated_lasts++;
+        end
+        if (news.last)
+          warp_last[news.warp] = 1;
+        note_completion(news.warp, news.edge_index);
+      end
+    endfunction
+
+    function void note_completion(int warp, int at_edge);
+      completion_entry entry;
+      if (!warp_last[warp] || warp_count[warp] != warp_unconfirmed[warp] || completion_of(warp) >= 0)
+        return;
+      entry             = new();
+      entry.warp        = warp;
+      entry.edge_index  = at_edge;
+      entry.unconfirmed = warp_unconfirmed[warp] != 0;
+      entry.deadline    = at_edge + (entry.unconfirmed ? LATE_REPORT : REPORT_TIME);
+      completions.push_back(entry);
+    endfunction
+
+    function int completion_of(int warp);
+      foreach (completions[i])
+        if (completions[i].warp == warp)
+          return i;
+      return -1;
+    endfunction
+
+    // A launch holds back its warp's report from the edge after it is taken until it reaches the
+    // counts. Only launches after the warp's completion excuse a report out of order, because
+    // those up to it belong to the completion.
+    function bit held(int warp, int at_edge, int after_edge);
+      foreach (warp_holds[warp][i])
+        if (warp_holds[warp][i].taken > after_edge && warp_holds[warp][i].taken < at_edge &&
+            at_edge <= warp_holds[warp][i].reach)
+          return 1;
+      return 0;
     endfunction
 
     // Zero-field records finish at a cycle the ports do not show; the warp report proves it.
@@ -863,6 +974,14 @@ package hrm_model_pkg;
 
     function void launch(int ray, int warp, int lane, logic [7:0] register_number, logic [3:0] fields, bit last);
       slot_state_t state;
+      launch_event news;
+      launch_hold  hold;
+
+      news            = new();
+      news.warp       = warp;
+      news.edge_index = edge_index;
+      news.accepted   = 0;
+      news.last       = last;
       if (top_unconfirmed[ray])
         fail($sformatf("bench: launch of ray %0d before its zero-field record is known written", ray));
       if (top_active[ray]) begin
@@ -877,39 +996,28 @@ package hrm_model_pkg;
         destination[ray].lane          = lane;
         destination[ray].base_register = register_number;
         destination[ray].fields        = fields;
-        warp_count[warp]++;
+        news.accepted                  = 1;
         state        = idle_slot();
         state.active = 1;
         base_state[ray % SLICES][ray / SLICES]  = state;
         order_state[ray % SLICES][ray / SLICES] = state;
       end
-      if (last) begin
-        warp_last[warp]        = 1;
-        last_launch_edge[warp] = edge_index;
-      end
-      touched_warps.push_back(warp);
+      launch_news.push_back(news);
+
+      // A launch can wait a cycle for a writer read of its bank, and one more behind the launch ahead.
+      hold       = new();
+      hold.taken = edge_index;
+      hold.reach = edge_index + LAUNCH_REACH + (outstanding_records() > 0 ? LAUNCH_WAIT : 0);
+      warp_holds[warp].push_back(hold);
     endfunction
 
     function void end_edge();
-      int warp;
       int low_count;
       int high_count;
-      completion_entry entry;
 
       // completions
-      while (touched_warps.size() > 0) begin
-        warp = touched_warps.pop_front();
-        if (warp_last[warp] && warp_count[warp] == warp_unconfirmed[warp]) begin
-          entry             = new();
-          entry.warp        = warp;
-          entry.edge_index  = edge_index;
-          entry.unconfirmed = warp_unconfirmed[warp] != 0;
-          entry.deadline    = edge_index + (entry.unconfirmed ? LATE_REPORT : REPORT_TIME);
-          entry.by_launch   = last_launch_edge[warp] == edge_index;
-          completions.push_back(entry);
-          warp_last[warp] = 0;
-        end
-      end
+      while (touched_warps.size() > 0)
+        note_completion(touched_warps.pop_front(), edge_index);
 
       // lane ready for the next edge
       ready_must = 1;

@@ -164,6 +164,7 @@ module hrm_tb;
   int         release_edge;
   int         axi_release_edge;
   int         reset_entries;
+  int         reset_entry_edge;
   int         axi_reset_entries;
 
   int         mbist_change_edge;
@@ -190,6 +191,7 @@ module hrm_tb;
   logic [1:0]   rbw_taken;
   bit           last_edge_axi;
   int           done_edge [WARPS];
+  int           done_edges [WARPS][$];
 
   // AXI MASTER
   typedef struct {
@@ -223,6 +225,7 @@ module hrm_tb;
   int          w_edge;
   int          ar_edge;
   logic [31:0] read_data;
+  logic [1:0]  read_resp;
   int          writes_done;
 
   function automatic void fail(string text);
@@ -289,8 +292,10 @@ module hrm_tb;
     // answers and completions
     model.check_prune(prune_valid, prune_ray, prune_tag, prune_skip);
     model.check_launch_done(launch_done_valid, launch_done_warp);
-    if (launch_done_valid)
+    if (launch_done_valid) begin
       done_edge[launch_done_warp] = at_edge;
+      done_edges[launch_done_warp].push_back(at_edge);
+    end
 
     // transfers at this edge
     model.issue_step();
@@ -388,6 +393,7 @@ module hrm_tb;
     if (r_fire && read_busy && !ar_pending) begin
       model.check_read(read_op.address, read_first, s_axi_rdata, s_axi_rresp);
       read_data = s_axi_rdata;
+      read_resp = s_axi_rresp;
       read_busy = 0;
     end
     if (read_busy && at_edge - read_started > 400) begin
@@ -448,6 +454,7 @@ module hrm_tb;
         model.reset(at_edge);
         traffic.restart();
         reset_entries++;
+        reset_entry_edge = at_edge;
       end
       if (releasing) begin
         if (!model_on)
@@ -660,7 +667,7 @@ module hrm_tb;
     return body;
   endfunction
 
-  task automatic send_launch(int ray, int warp, int lane, int register_number, logic [3:0] fields, bit last);
+  function automatic void drive_launch(int ray, int warp, int lane, int register_number, logic [3:0] fields, bit last);
     launch_valid  = 1;
     launch_ray    = RAY_W'(ray);
     launch_warp   = WARP_W'(warp);
@@ -668,6 +675,10 @@ module hrm_tb;
     launch_reg    = 8'(register_number);
     launch_fields = fields;
     launch_last   = last;
+  endfunction
+
+  task automatic send_launch(int ray, int warp, int lane, int register_number, logic [3:0] fields, bit last);
+    drive_launch(ray, warp, lane, register_number, fields, last);
     do
       cycle();
     while (!launch_taken);
@@ -789,6 +800,8 @@ module hrm_tb;
     $display("SUMMARY words %0d boxes %0d (%0d not exact) records %0d writes %0d reports %0d largest box latency %0d edges",
              traffic.words_sent, model.boxes_answered, model.boxes_loose, model.records_seen, model.writes_seen,
              model.reports_seen, model.max_box_latency);
+    $display("INFO warp reports: %0d completions taken back by a launch, %0d last launches for a pending warp, %0d reports held by a launch",
+             model.delayed_completions, model.repeated_lasts, model.held_reports);
     $display("FIGURE cycles %0d", edge_count);
     if (model.errors != 0)
       $display("BENCH FAIL: %0d errors", model.errors);
@@ -852,6 +865,7 @@ module hrm_tb;
     traffic.pool_target        = 6;
     traffic.launch_percent     = 60;
     traffic.refuse_percent     = 5;
+    traffic.late_percent       = 8;
     traffic.zero_field_percent = 5;
     traffic.all_fields         = 0;
     traffic.warp_min           = 1;
@@ -1061,7 +1075,216 @@ module hrm_tb;
       fail($sformatf("record of ray %0d not written", ray));
   endtask
 
+  function automatic int reports_between(int warp, int first, int last);
+    int count;
+    count = 0;
+    foreach (done_edges[warp][i])
+      if (done_edges[warp][i] >= first && done_edges[warp][i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int first_report(int warp, int first);
+    foreach (done_edges[warp][i])
+      if (done_edges[warp][i] >= first)
+        return done_edges[warp][i];
+    return -1;
+  endfunction
+
+  task automatic wait_write(int port);
+    int start;
+    start = edge_count;
+    while (!rbw_valid[port] && edge_count - start < 100)
+      cycle();
+    if (!rbw_valid[port])
+      fail($sformatf("no write waits at port %0d", port));
+  endtask
+
+  // The write held at the port is taken at the next edge. The stalled mode lowers rbw_ready again
+  // after it.
+  task automatic take_write(int port, output int taken_edge);
+    rbw_ready[port] = 1;
+    cycle();
+    taken_edge = edge_count;
+    if (!rbw_taken[port])
+      fail($sformatf("held write of port %0d not taken at edge %0d", port, taken_edge));
+  endtask
+
+  // The warp's only ray, launched last with field 0 alone. Its done is sent and its write is
+  // held at port 0 until the caller takes it.
+  task automatic hold_only_write(int ray, int warp, int lane);
+    rbw_mode = 3;
+    send_launch(ray, warp, lane, 64, 4'h1, 1);
+    run_cycles(8);
+    send_one(make_word(MSG_DONE, ray, 0, 0));
+    wait_write(0);
+  endtask
+
+  // A launch driven before take_write (offset 0) is taken at the write's edge, and one driven
+  // after it at the next edge.
+  task automatic launch_at(int written, int offset);
+    if (offset > 0)
+      cycle();
+    if (!launch_taken || edge_count != written + offset)
+      fail($sformatf("launch not taken at edge %0d", written + offset));
+    launch_valid = 0;
+  endtask
+
+  // Ray 600 is active in warp 63 when warp 20 takes its last write at edge W. A second last
+  // launch for warp 20 on ray 600, at W + offset, is refused and changes nothing.
+  task automatic second_last_launch(int offset);
+    int written;
+    int first;
+
+    send_launch(600, 63, 1, 0, 4'h1, 1);
+    hold_only_write(601, 20, 2);
+    if (offset == 0)
+      drive_launch(600, 20, 5, 0, 4'h1, 1);
+    take_write(0, written);
+    if (offset > 0)
+      drive_launch(600, 20, 5, 0, 4'h1, 1);
+    launch_at(written, offset);
+    rbw_mode = 0;
+    run_cycles(40);
+    first = first_report(20, written + 1);
+    if (reports_between(20, written + 1, edge_count) != 1 || first < written + 2 ||
+        first > written + offset + REPORT_TIME + LAUNCH_REACH)
+      fail($sformatf("second last launch at W+%0d: warp 20 reported %0d times from edge %0d, last write at W = %0d",
+                     offset, reports_between(20, written + 1, edge_count), first, written));
+
+    send_one(make_word(MSG_DONE, 600, 0, 0));
+    wait_idle(200);
+    if (reports_between(63, written + 1, edge_count) != 1)
+      fail($sformatf("warp 63 reported %0d times after its ray was refused", reports_between(63, written + 1, edge_count)));
+  endtask
+
+  // Warp 22 takes its last write at edge W, and free ray 603 is launched for it at W + offset.
+  // The warp waits for ray 603's write, held until about 50 cycles later, and is then reported once.
+  task automatic launch_before_report(int offset);
+    int written;
+    int later;
+    int first;
+
+    hold_only_write(602, 22, 3);
+    if (offset == 0)
+      drive_launch(603, 22, 4, 0, 4'h1, 0);
+    take_write(0, written);
+    if (offset > 0)
+      drive_launch(603, 22, 4, 0, 4'h1, 0);
+    launch_at(written, offset);
+    run_cycles(8);
+    send_one(make_word(MSG_DONE, 603, 0, 0));
+    wait_write(0);
+    while (edge_count < written + 49)
+      cycle();
+    take_write(0, later);
+    rbw_mode = 0;
+    run_cycles(30);
+    first = first_report(22, written + 1);
+    if (reports_between(22, written + 1, later) != 0 || reports_between(22, later + 1, edge_count) != 1 ||
+        first < later + 2 || first > later + REPORT_TIME)
+      fail($sformatf("launch at W+%0d: warp 22 reported %0d times up to the new ray's write at edge %0d and %0d times after it, first at %0d, W = %0d",
+                     offset, reports_between(22, written + 1, later), later, reports_between(22, later + 1, edge_count),
+                     first, written));
+    wait_idle(200);
+  endtask
+
+  // Warp 40 takes its last write at edge W, and at W a last launch for warp 3, whose count is
+  // zero, is refused on active ray 604. Both complete at W, so warp 3 is reported first and
+  // warp 40 in the next cycle.
+  task automatic two_completions();
+    int written;
+    int low;
+    int high;
+
+    send_launch(604, 62, 6, 0, 4'h1, 1);
+    hold_only_write(605, 40, 7);
+    if (model.warp_count[3] != 0)
+      fail("bench: warp 3 has rays in flight");
+    drive_launch(604, 3, 8, 0, 4'h1, 1);
+    take_write(0, written);
+    launch_at(written, 0);
+    rbw_mode = 0;
+    run_cycles(40);
+    low  = first_report(3, written + 1);
+    high = first_report(40, written + 1);
+    if (reports_between(3, written + 1, edge_count) != 1 || reports_between(40, written + 1, edge_count) != 1 ||
+        low < written + 2 || low > written + REPORT_TIME + LAUNCH_REACH || high != low + 1)
+      fail($sformatf("completions at W = %0d: warp 3 reported %0d times, first at %0d, warp 40 %0d times, first at %0d",
+                     written, reports_between(3, written + 1, edge_count), low,
+                     reports_between(40, written + 1, edge_count), high));
+
+    send_one(make_word(MSG_DONE, 604, 0, 0));
+    wait_idle(200);
+  endtask
+
+  // Warp 24 takes its last write (ray 609) at edge W while slice 2 has a record in the writer's
+  // hold register (ray 610, two fields) and one behind it (ray 614). The second write, at W+1,
+  // frees the hold register for a read of bank 2, which launch 618 for bank 2 may meet in the
+  // launch buffer. Ray 607 is launched for warp 24 one edge after launch 618, at W + offset. Unless
+  // the report rises at that edge or earlier, the warp waits for the new ray's record. Returns
+  // whether launch_ready fell after ray 607 was taken.
+  task automatic launch_behind_bank_read(int offset, output bit buffer_full);
+    int written;
+    int taken;
+    int later;
+    int first;
+    bit counted;
+
+    rbw_mode = 3;
+    send_launch(609, 24, 2, 0, 4'h1, 1);
+    send_launch(610, 51, 3, 0, 4'h3, 1);
+    send_launch(614, 52, 4, 0, 4'h1, 1);
+    run_cycles(8);
+    send_one(make_word(MSG_DONE, 609, 0, 0));
+    wait_write(0);
+    send_one(make_word(MSG_DONE, 610, 0, 0));
+    send_one(make_word(MSG_DONE, 614, 0, 0));
+    run_cycles(20);
+
+    rbw_ready = 2'b01;
+    if (offset == 1)
+      drive_launch(618, 53, 5, 0, 4'h1, 1);
+    cycle();
+    written = edge_count;
+    if (!rbw_taken[0])
+      fail($sformatf("held write of port 0 not taken at edge %0d", written));
+    buffer_full = 0;
+    for (int step = 1; step <= offset; step++) begin
+      if (step == 1)
+        rbw_ready = 2'b01;
+      launch_valid = 0;
+      if (step == offset - 1)
+        drive_launch(618, 53, 5, 0, 4'h1, 1);
+      if (step == offset)
+        drive_launch(607, 24, 6, 0, 4'h1, 0);
+      cycle();
+      if (step >= offset - 1 && !launch_taken)
+        fail($sformatf("bench: launch not taken at edge %0d", edge_count));
+    end
+    launch_valid = 0;
+    taken        = edge_count;
+    buffer_full  = !launch_ready;
+    rbw_mode     = 0;
+    run_cycles(8);
+    send_words(4'b0011, make_word(MSG_DONE, 618, 0, 0), make_word(MSG_DONE, 607, 0, 0), '0, '0);
+    wait_record(607);
+    later = edge_count;
+    run_cycles(30);
+    first   = first_report(24, written + 1);
+    counted = first < 0 || first > taken + 1;
+    if (reports_between(24, written + 1, edge_count) != 1 || first < written + 2 ||
+        (counted && (first <= later || first > later + REPORT_TIME)))
+      fail($sformatf("launch behind a bank read at W+%0d: warp 24 reported %0d times up to the new ray's write at edge %0d and %0d times after it, first at %0d, W = %0d",
+                     offset, reports_between(24, written + 1, later), later, reports_between(24, later + 1, edge_count),
+                     first, written));
+    wait_idle(200);
+  endtask
+
   task automatic test_launch();
+    bit buffer_full;
+    int buffer_uses;
+
     // a launch to an active ray does not move it to the new warp
     send_launch(5, 1, 3, 10, 4'hF, 0);
     run_cycles(8);
@@ -1148,8 +1371,23 @@ module hrm_tb;
     send_words(4'b0011, make_word(MSG_DONE, 44, 0, 0), make_word(MSG_DONE, 40, 0, 0), '0, '0);
     wait_idle(200);
 
+    // launches that meet a warp's last write
+    second_last_launch(0);
+    second_last_launch(1);
+    launch_before_report(1);
+    launch_before_report(0);
+    two_completions();
+    buffer_uses = 0;
+    for (int offset = 1; offset <= 3; offset++) begin
+      launch_behind_bank_read(offset, buffer_full);
+      buffer_uses += buffer_full;
+    end
+    if (buffer_uses == 0)
+      fail("bench: no launch for a completed warp waited in the launch buffer");
+
     // refused launches in traffic
     traffic.refuse_percent     = 25;
+    traffic.late_percent       = 15;
     traffic.spread             = 1;
     traffic.lane_percent       = 60;
     traffic.pool_target        = 4;
@@ -1269,7 +1507,41 @@ module hrm_tb;
     check_first_access(axi_release_edge, axi_release_edge + 2);
   endtask
 
+  // A read accepted at the edge at which the core domain enters reset (E), or one axi_clk cycle
+  // before it, returns OKAY and the register's value. core_rst_n falls just before an axi_clk edge,
+  // so E is the third axi_clk edge after it, and the read waits one axi_clk cycle to reach it.
+  task automatic read_at_reset_entry(logic [11:0] address, logic [31:0] expected, bit early);
+    int entries;
+    int start;
+
+    axi_wait();
+    entries = reset_entries;
+    align_phase(1);
+    axi_read(address, early ? 0 : 1);
+    core_rst_n = 0;
+    start = edge_count;
+    while (reset_entries == entries && edge_count - start < 10)
+      cycle();
+    if (reset_entries == entries)
+      fail("core reset was not seen");
+    axi_wait();
+    if (ar_edge != reset_entry_edge - (early ? 2 : 0) || read_resp != 2'b00 || read_data != expected)
+      fail($sformatf("read of %03h accepted at edge %0d, core reset entered at edge %0d: response %0d data %08h, expected OKAY and %08h",
+                     address, ar_edge, reset_entry_edge, read_resp, read_data, expected));
+
+    core_rst_n = 1;
+    start = edge_count;
+    while (release_edge <= start && edge_count - start < 10)
+      cycle();
+    run_cycles(4);
+  endtask
+
   task automatic test_resets();
+    read_at_reset_entry(ADDR_ID, ID_VALUE, 0);
+    read_at_reset_entry(ADDR_CTRL, 32'h1, 0);
+    read_at_reset_entry(ADDR_ID, ID_VALUE, 1);
+    read_at_reset_entry(ADDR_CTRL, 32'h1, 1);
+
     rbw_mode             = 1;
     traffic.spread       = 1;
     traffic.lane_percent = 70;
@@ -1741,6 +2013,8 @@ module hrm_tb;
     w_edge            = -1;
     ar_edge           = -1;
     read_data         = 0;
+    read_resp         = 0;
+    reset_entry_edge  = -1;
     writes_done       = 0;
     foreach (done_edge[w])
       done_edge[w] = -1;

@@ -75,6 +75,7 @@ package hrm_traffic_pkg;
     int          pool_target;
     int          launch_percent;
     int          refuse_percent;
+    int          late_percent;         // launches for a warp whose last launch is taken
     int          zero_field_percent;
     bit          all_fields;
     int          warp_min;
@@ -98,6 +99,9 @@ package hrm_traffic_pkg;
     // WARPS
     int          warp_state  [WARPS];  // 0 free, 1 taking launches, 2 waiting for its report
     int          warp_lanes  [WARPS][$];
+    int          lane_owner  [WARPS][32];  // ray whose record is still owed to the lane, or -1
+    int          ray_warp    [RAYS];
+    int          ray_lane    [RAYS];
     int          open_warp;
     int          free_warps  [$];
 
@@ -133,6 +137,7 @@ package hrm_traffic_pkg;
       pool_target        = 12;
       launch_percent     = 100;
       refuse_percent     = 0;
+      late_percent       = 0;
       zero_field_percent = 0;
       all_fields         = 1;
       warp_min           = 32;
@@ -146,6 +151,8 @@ package hrm_traffic_pkg;
       previous_ray       = -1;
       foreach (phase[r])
         phase[r] = RAY_FREE;
+      foreach (lane_owner[w, l])
+        lane_owner[w][l] = -1;
       restart();
     endfunction
 
@@ -169,6 +176,8 @@ package hrm_traffic_pkg;
         warp_state[w] = 0;
         warp_lanes[w].delete();
         free_warps.push_back(w);
+        for (int l = 0; l < 32; l++)
+          lane_owner[w][l] = -1;
       end
       open_warp    = -1;
       launch_valid = 0;
@@ -305,7 +314,15 @@ package hrm_traffic_pkg;
       free_warps.delete(index);
       size = warp_min + random.below(warp_max - warp_min + 1);
       for (int l = 0; l < 32; l++)
-        lanes.push_back(l);
+        if (lane_owner[open_warp][l] < 0)
+          lanes.push_back(l);
+      if (lanes.size() == 0) begin
+        free_warps.push_back(open_warp);
+        open_warp = -1;
+        return 0;
+      end
+      if (size > lanes.size())
+        size = lanes.size();
       warp_lanes[open_warp].delete();
       repeat (size) begin
         pick = random.below(lanes.size());
@@ -316,13 +333,93 @@ package hrm_traffic_pkg;
       return 1;
     endfunction
 
+    function void choose_fields();
+      if (all_fields)
+        launch_fields = 4'hF;
+      else if (random.percent(zero_field_percent))
+        launch_fields = 4'h0;
+      else
+        launch_fields = 4'(1 + random.below(15));
+    endfunction
+
+    // A launch for a warp that waits for its report: a refused last launch, or a ray that the
+    // report must wait for unless the launch is taken at or after the report.
+    function bit plan_late_launch();
+      int warps [$];
+      int near  [$];
+      int rays  [$];
+      int lanes [$];
+      int slice;
+      int warp;
+
+      // mostly warps that have completed or wait for one record, so launches meet the report
+      for (int w = 0; w < WARPS; w++) begin
+        if (warp_state[w] != 2)
+          continue;
+        warps.push_back(w);
+        if (model.completion_of(w) >= 0 || model.warp_count[w] - model.warp_unconfirmed[w] <= 1)
+          near.push_back(w);
+      end
+      if (warps.size() == 0)
+        return 0;
+      if (near.size() > 0 && random.percent(80))
+        warp = near[random.below(near.size())];
+      else
+        warp = warps[random.below(warps.size())];
+
+      if (random.percent(50)) begin
+        for (int s = 0; s < SLICES; s++)
+          foreach (live[s][i])
+            rays.push_back(live[s][i]);
+        if (rays.size() == 0)
+          return 0;
+        launch_ray      = rays[random.below(rays.size())];
+        launch_warp     = warp;
+        launch_lane     = random.below(32);
+        launch_register = 8'(random.below(256));
+        launch_fields   = 4'(random.below(16));
+        launch_last     = 1;
+        launch_refusal  = 1;
+        launch_valid    = 1;
+        return 1;
+      end
+
+      slice = random.below(SLICES);
+      for (int l = 0; l < 32; l++)
+        if (lane_owner[warp][l] < 0)
+          lanes.push_back(l);
+      if (lanes.size() == 0 || free_rays[slice].size() == 0 || pool_size(slice) >= pool_target + 2)
+        return 0;
+      launch_warp = warp;
+      launch_lane = lanes[random.below(lanes.size())];
+      launch_last = random.percent(25);
+      start_ray(slice);
+      return 1;
+    endfunction
+
+    function void start_ray(int slice);
+      int index;
+      index           = random.below(free_rays[slice].size());
+      launch_ray      = free_rays[slice][index];
+      free_rays[slice].delete(index);
+      launch_register = 8'(random.below(256));
+      launch_refusal  = 0;
+      launch_valid    = 1;
+      choose_fields();
+      phase[launch_ray]       = RAY_WAIT;
+      usable_edge[launch_ray] = OPEN_END;
+      make_script(launch_ray);
+    endfunction
+
     function void plan_launch();
       int best;
       int best_size;
       int size;
-      int index;
       int slice;
       int candidates [$];
+
+      if (late_percent > 0 && random.percent(late_percent) && plan_late_launch())
+        return;
 
       // refused launch to a ray that is in use
       if (refuse_percent > 0 && random.percent(refuse_percent)) begin
@@ -358,28 +455,14 @@ package hrm_traffic_pkg;
       if (open_warp < 0 && !open_new_warp())
         return;
 
-      index           = random.below(free_rays[best].size());
-      launch_ray      = free_rays[best][index];
-      free_rays[best].delete(index);
-      launch_warp     = open_warp;
-      launch_lane     = warp_lanes[open_warp].pop_front();
-      launch_last     = warp_lanes[open_warp].size() == 0;
-      launch_register = 8'(random.below(256));
-      if (all_fields)
-        launch_fields = 4'hF;
-      else if (random.percent(zero_field_percent))
-        launch_fields = 4'h0;
-      else
-        launch_fields = 4'(1 + random.below(15));
-      launch_refusal  = 0;
-      launch_valid    = 1;
+      launch_warp = open_warp;
+      launch_lane = warp_lanes[open_warp].pop_front();
+      launch_last = warp_lanes[open_warp].size() == 0;
+      start_ray(best);
       if (launch_last) begin
         warp_state[open_warp] = 2;
         open_warp = -1;
       end
-      phase[launch_ray]       = RAY_WAIT;
-      usable_edge[launch_ray] = OPEN_END;
-      make_script(launch_ray);
     endfunction
 
     // WORDS
@@ -470,6 +553,9 @@ package hrm_traffic_pkg;
           usable_edge[launch_ray] = edge_index + 7;
           waiting.push_back(launch_ray);
           launches_taken++;
+          lane_owner[launch_warp][launch_lane] = launch_ray;
+          ray_warp[launch_ray] = launch_warp;
+          ray_lane[launch_ray] = launch_lane;
         end
       end
 
@@ -478,6 +564,7 @@ package hrm_traffic_pkg;
         if (phase[ray] == RAY_ENDED) begin
           phase[ray] = RAY_FREE;
           free_rays[ray % SLICES].push_back(ray);
+          lane_owner[ray_warp[ray]][ray_lane[ray]] = -1;
         end
       end
       while (model.reported_warps.size() > 0) begin
