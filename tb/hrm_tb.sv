@@ -1148,7 +1148,7 @@ module hrm_tb;
     run_cycles(40);
     first = first_report(20, written + 1);
     if (reports_between(20, written + 1, edge_count) != 1 || first < written + 2 ||
-        first > written + offset + REPORT_TIME + LAUNCH_REACH)
+        first > written + REPORT_TIME + LAUNCH_REACH)
       fail($sformatf("second last launch at W+%0d: warp 20 reported %0d times from edge %0d, last write at W = %0d",
                      offset, reports_between(20, written + 1, edge_count), first, written));
 
