@@ -1281,6 +1281,62 @@ module hrm_tb;
     wait_idle(200);
   endtask
 
+  // Each warp in turn has one ray, and no launch follows it before the warp's report, so the
+  // launch path still holds that warp's number while the report is due.
+  task automatic every_warp_alone();
+    int written;
+
+    for (int warp = 0; warp < WARPS; warp++) begin
+      send_launch(900, warp, warp % 32, warp, 4'h1, 1);
+      run_cycles(8);
+      send_one(make_word(MSG_DONE, 900, 0, 0));
+      wait_record(900);
+      written = edge_count;
+      while (reports_between(warp, written + 1, edge_count) == 0 && edge_count < written + REPORT_TIME)
+        cycle();
+      run_cycles(2);
+      if (reports_between(warp, written + 1, edge_count) != 1)
+        fail($sformatf("warp %0d alone reported %0d times within %0d cycles of its write at edge %0d",
+                       warp, reports_between(warp, written + 1, edge_count), REPORT_TIME, written));
+    end
+  endtask
+
+  // Warps 12 (port 0) and 41 (port 1) take their last writes at edge W, and a refused launch for
+  // warp 12 at W+1 may hold its report back, so warp 41 can go first. Each is reported once.
+  task automatic lower_warp_held();
+    int written;
+    int low;
+    int high;
+
+    rbw_mode = 3;
+    send_launch(620, 59, 9, 0, 4'h1, 1);
+    send_launch(621, 12, 10, 0, 4'h1, 1);
+    send_launch(622, 41, 20, 0, 4'h1, 1);
+    run_cycles(8);
+    send_words(4'b0011, make_word(MSG_DONE, 621, 0, 0), make_word(MSG_DONE, 622, 0, 0), '0, '0);
+    wait_write(0);
+    wait_write(1);
+    rbw_ready = 2'b11;
+    cycle();
+    written = edge_count;
+    if (rbw_taken != 2'b11)
+      fail($sformatf("held writes not taken together at edge %0d", written));
+    drive_launch(620, 12, 11, 0, 4'h1, 0);
+    launch_at(written, 1);
+    rbw_mode = 0;
+    run_cycles(40);
+    low  = first_report(12, written + 1);
+    high = first_report(41, written + 1);
+    if (reports_between(12, written + 1, edge_count) != 1 || reports_between(41, written + 1, edge_count) != 1 ||
+        low < written + 2 || low > written + REPORT_TIME + LAUNCH_REACH + 1 ||
+        high < written + 2 || high > written + REPORT_TIME + 1)
+      fail($sformatf("completions at W = %0d: warp 12 reported %0d times, first at %0d, warp 41 %0d times, first at %0d",
+                     written, reports_between(12, written + 1, edge_count), low,
+                     reports_between(41, written + 1, edge_count), high));
+    send_one(make_word(MSG_DONE, 620, 0, 0));
+    wait_idle(200);
+  endtask
+
   task automatic test_launch();
     bit buffer_full;
     int buffer_uses;
@@ -1384,6 +1440,8 @@ module hrm_tb;
     end
     if (buffer_uses == 0)
       fail("bench: no launch for a completed warp waited in the launch buffer");
+    lower_warp_held();
+    every_warp_alone();
 
     // refused launches in traffic
     traffic.refuse_percent     = 25;
@@ -1737,6 +1795,50 @@ module hrm_tb;
     slot_sweep(0);
   endtask
 
+  // A word of unknown type to each slice and a refused launch in every cycle, until the
+  // unknown-type counters and LAUNCH_REFUSED have seen more than 0xFFFF events.
+  task automatic saturate_counters();
+    logic [WORD_W-1:0] words [LANES];
+    int                taken;
+
+    send_launch(800, 60, 0, 0, 4'h1, 0);
+    run_cycles(2);
+    for (int l = 0; l < LANES; l++)
+      words[l] = make_word(3'(4 + l), SLICES * (101 + l) + l, 0, 0);
+    trv_data  = {words[3], words[2], words[1], words[0]};
+    trv_valid = 4'b1111;
+    drive_launch(800, 61, 1, 0, 4'h1, 0);
+    taken = 0;
+    while (taken <= 16'hFFFF) begin
+      cycle();
+      if (lanes_taken == 4'b1111 && launch_taken)
+        taken++;
+    end
+    trv_valid    = 0;
+    launch_valid = 0;
+    wait_idle(300);
+    run_cycles(COUNT_SLACK + 2);
+
+    axi_read(ADDR_REFUSED);
+    axi_wait();
+    if (read_data != 32'h0000_FFFF)
+      fail($sformatf("LAUNCH_REFUSED reads %08h after more than 0xFFFF refusals", read_data));
+    for (int s = 0; s < SLICES; s++) begin
+      axi_read(ADDR_SLICE_ERR + 12'(4 * s));
+      axi_wait();
+      if (read_data != 32'hFFFF_0000)
+        fail($sformatf("SLICE_ERR%0d reads %08h after more than 0xFFFF words of unknown type", s, read_data));
+    end
+
+    send_one(make_word(MSG_DONE, 800, 0, 0));
+    wait_idle(300);
+    axi_write(ADDR_REFUSED, 32'h0, 4'hF);
+    for (int s = 0; s < SLICES; s++)
+      axi_write(ADDR_SLICE_ERR + 12'(4 * s), 32'h0, 4'hF);
+    axi_wait();
+    read_counters();
+  endtask
+
   task automatic test_axi();
     int start;
     int refused_after;
@@ -1843,6 +1945,9 @@ module hrm_tb;
       fail($sformatf("LAUNCH_REFUSED reads %0d after %0d refusals behind the clear", read_data[15:0], refused_after));
     send_one(make_word(MSG_DONE, 500, 0, 0));
     wait_idle(300);
+
+    // counters saturate
+    saturate_counters();
   endtask
 
   // Four boxes for one slice, then a core reset of a single edge while they are issued.
@@ -2034,6 +2139,7 @@ module hrm_tb;
 
     case (test_name)
       "bist":  edge_limit = 60000;
+      "axi":   edge_limit = 80000;
       default: edge_limit = 12000;
     endcase
 
