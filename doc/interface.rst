@@ -286,15 +286,17 @@ when its last launch has been seen and its count is zero; this includes the
 cycle in which a refused last launch finds the count already at zero. A
 completed warp is marked pending, and ``launch_done_valid`` reports one pending
 warp a cycle, lowest warp number first, within 16 cycles of its completion
-when no other warp is pending. Each completion is reported exactly once.
+when no other warp is pending. A warp whose report is held (below) is passed
+over until the hold ends. Each completion is reported exactly once.
 
 A launch taken before the edge at which ``launch_done_valid`` rises for its
 warp counts toward that completion, and one taken at that edge or later starts
 a new round. A stored launch delays the completion until its record is
-finished. A warp's report also waits while a launch for that warp, taken
+finished. A warp's report is also held while a launch for that warp, taken
 before the report, has not yet reached the warp counts. A launch reaches them
 two cycles after it is taken, or later while it waits in the launch buffer
-behind a writer read of a destination bank.
+behind a writer read of a destination bank. The 16 cycles then count from the
+edge at which the last such launch reaches the counts.
 
 Where requests meet
 -------------------
@@ -315,7 +317,7 @@ launch against a writer read of the same bank      the writer reads first; the l
 launch taken at the edge that takes the last       taken or refused; the order is free. A launch taken at any
 write of the same ray's record                     later edge is taken
 launch of an active ray                            refused and counted; ``launch_last`` still recorded
-two warps complete in one cycle                    both are marked pending; reported on successive cycles
+two warps complete in one cycle                    both are marked pending; reported on successive cycles unless one is held
 a second last launch before its warp's report      one report
 one warp finishing on both ports in one cycle      the count falls by two; one completion
 AXI write and read of one register                 a read issued after a write's response sees the write

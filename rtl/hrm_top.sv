@@ -114,6 +114,8 @@ module hrm_top
   logic                             event_refuse;
   logic                             event_last;
   logic [WARP_W-1:0]                event_warp;
+  logic [2:0]                       transit_valid;
+  logic [2:0][WARP_W-1:0]           transit_warp;
   logic [SLICES-1:0]                bank_read;
   logic [SLICES-1:0][SLOT_W-1:0]    bank_read_slot;
   logic [SLICES-1:0][31:0]          bank_rdata;
@@ -361,6 +363,8 @@ module hrm_top
     .event_refuse       (event_refuse),
     .event_last         (event_last),
     .event_warp         (event_warp),
+    .transit_valid      (transit_valid),
+    .transit_warp       (transit_warp),
     .bank_read          (bank_read),
     .bank_read_slot     (bank_read_slot),
     .bank_rdata         (bank_rdata),
@@ -382,6 +386,8 @@ module hrm_top
     .event_warp        (event_warp),
     .finish_valid      (finish_valid),
     .finish_warp       (finish_warp),
+    .transit_valid     (transit_valid),
+    .transit_warp      (transit_warp),
     .launch_done_valid (launch_done_valid),
     .launch_done_warp  (launch_done_warp)
   );

@@ -28,6 +28,10 @@ module hrm_top_launch
   output logic                              event_last,
   output logic [WARP_W-1:0]                 event_warp,
 
+  // launches still on their way to the warp counts
+  output logic [2:0]                        transit_valid,
+  output logic [2:0][WARP_W-1:0]            transit_warp,
+
   // writer side
   input  logic [SLICES-1:0]                 bank_read,
   input  logic [SLICES-1:0][SLOT_W-1:0]     bank_read_slot,
@@ -202,6 +206,12 @@ module hrm_top_launch
     slice_launch_slot <= head_slot;
     event_warp        <= head_q.warp;
   end
+
+  // LAUNCHES IN TRANSIT
+  // The second entry, the head and the outcome register, so the warp reporter
+  // can hold back a warp whose launch has been taken but not yet counted.
+  assign transit_valid = {event_accept | event_refuse, head_valid_q, second_valid_q};
+  assign transit_warp  = {event_warp, head_q.warp, second_q.warp};
 
   // DESTINATION BANKS
   // The writer read has priority. The head waits while its bank is being

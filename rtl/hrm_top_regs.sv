@@ -110,12 +110,10 @@ module hrm_top_regs
     endcase
   end
 
+  // The read register is left out of the core reset, so a read accepted at
+  // the edge that starts the reset still returns the register's value.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data_q <= '0;
-    end else begin
-      read_data_q <= read_value;
-    end
+    read_data_q <= read_value;
   end
 
   assign read_data = read_data_q;
