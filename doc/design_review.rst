@@ -11,7 +11,9 @@ comes from the top's sign-off checks. A covering run marked planned has not
 been run yet. Bench runs name the run record in which they passed
 (``bench-2``, commit 9e18296). C3 and C4 come from the top's timing reports
 after RTL freeze, and their layout figures are pending until the top is
-rebuilt on the new RTL.
+rebuilt on the new RTL. C10 and C11 come from reading the top's RTL against
+the interface specification after RTL freeze (commit 90c87d9), and the top
+has not yet been laid out again with them.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +503,29 @@ rebuilt on the new RTL.
        top-g28 to top-g32 and routed run top-r12, ``top_seventh_pass.rst``;
        top-s11, ``top_eighth_pass.rst``; top-s14 and top-s15,
        ``top_ninth_pass.rst``; top-s17, ``top_tenth_pass.rst``
+   * - C10
+     - high
+     - A launch reached the warp counts two edges after it was taken, and a
+       record finish one edge after its last write, so a launch taken at the
+       last write's edge or the next one arrived after the report had been
+       loaded. A refused second last launch gave a second report, a warp was
+       reported while a new ray of it was still to be written, and a warp
+       completed by a refused last launch at another warp's last write was
+       reported after it.
+     - The warp counts take a finish one edge later, so that it meets a
+       launch taken at the same edge. The reporter passes over a pending
+       warp while a launch for it is in the launch buffer or the outcome
+       register. A launch taken before the edge at which ``launch_done_valid``
+       rises for its warp counts toward that completion.
+     - ``+test=launch`` (cases of a second last launch, a launch at and after
+       the last write, two completions at one edge, launches held by a bank
+       read) and the late launches of ``+test=random``, bench-6; layout
+       pending
+   * - C11
+     - medium
+     - A read accepted at the edge at which the core domain enters reset
+       returned 0, because the core reset cleared the read register before
+       the front end took its value.
+     - The read register is left out of the core reset.
+     - ``+test=resets`` (ID and CTRL read at the reset entry edge), bench-6;
+       layout pending

@@ -169,3 +169,50 @@ top scan flops sit on 8 chains of 400 and 401, none of which ends on
 
 Not run: gatesim, the clock tree, routing and sign-off timing of this RTL,
 so the prune answer slack after the tree (C3's failing case) is still open.
+
+Warp completion and reads at reset entry (bench-6, commit 90c87d9)
+------------------------------------------------------------------
+
+The model now settles the warp side of each launch one edge late, once it
+knows whether ``launch_done_valid`` rose for that warp at the launch's edge,
+and a warp's last flag is cleared by its report, not by its completion. The
+``by_launch`` exemption of the report order is gone, and two warps that
+complete at one edge must be reported in successive cycles, lowest first.
+The random traffic sends late launches to warps that wait for their report.
+
+The directed cases of ``+test=launch`` and ``+test=resets`` failed on the
+RTL before 90c87d9, for example::
+
+   second last launch at W+0: warp 20 reported 2 times from edge 319, last write at W = 316
+   launch at W+1: warp 22 reported 1 times up to the new ray's write at edge 516 and 0 times after it, first at 469, W = 466
+   completions at W = 1069: warp 3 reported 1 times, first at 1073, warp 40 1 times, first at 1072
+   read of 000 accepted at edge 28, core reset entered at edge 28: response 0 data 00000000, expected OKAY and 48524d31
+
+The random runs failed too (6 errors with seed 1, 4 with seed 2). On
+90c87d9 all 11 runs pass. The first mutant run on the repaired RTL left two
+survivors, which the bench now catches:
+
+- ``rtl/hrm_top_warps.sv``, ``transit_valid[2]`` stuck at 1 for warp 50:
+  that warp was never reported while the outcome register held its number.
+  A sweep now completes every warp 0 to 63 alone.
+- ``rtl/hrm_top_regs.sv``, the saturation compare of SLICE_ERR1's
+  unknown-type count: ``+test=axi`` now drives the unknown-type counters
+  and LAUNCH_REFUSED past 0xFFFF (about 66,700 cycles, 4 to 6 s).
+
+``signoff run signoff/hrm_top.toml --only lock,design,bench,mutants,coverage``
+on 90c87d9: bench 19 of 19 items, mutants 30 of 30 (all) and 20 of 20
+(control), coverage 575 of 575 lines and 212 of 212 branches.
+
+Open weaknesses:
+
+- A launch for a warp every cycle holds that warp's report as long as it
+  lasts, as the interface now allows, so the 16-cycle bound is not a hard
+  bound in cycles.
+- The model lets a report break the lowest-first order only for a warp that
+  a launch taken after its completion holds back. It allows a launch held
+  by a bank read two more cycles than one that is not. An RTL that held a
+  launch longer would be flagged.
+- The inactive-slot counters' saturation is not tested (another 65,536
+  cycles).
+- Random traffic takes back 4 to 9 completions a run, and the order excuse
+  is used once, in a directed case.
