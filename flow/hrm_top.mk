@@ -7,6 +7,8 @@ TOP_SDC ?= constraints/hrm_top_flow.sdc
 SLICE_VIEWS ?= build/hrm_slice/views
 SLICE_GDS ?= $(patsubst %/views,%,$(SLICE_VIEWS))/6_final.gds
 TOP_ROUTE_THREADS ?= 12
+# The ECO's incremental route took 2 h 45 min on 6 threads at 21.6 GB (top-e7).
+TOP_ECO_THREADS ?= 10
 # The top reads its own copy of the partition abstract (flow/scripts/top_abstract.py).
 TOP_SLICE_LEF := $(TOP_OUT)/hrm_slice.lef
 
@@ -128,8 +130,8 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route_top.t
 # repairs slew on the routed wires (42 misses at SS in top-s13).
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl \
 	flow/scripts/hold_allowance.tcl $(TOP_BACK_END)
-	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,6) ECO_SWAP_ENDPOINTS=300 ECO_SWAP_ROUNDS=2 \
-	  ECO_REPAIR=1 ECO_SETUP_MARGIN=10 ECO_HOLD_ALLOWANCE=1 ECO_REPAIR_DESIGN=1 ECO_HOLD_CELL_STEPS=1
+	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,$(TOP_ECO_THREADS)) ECO_SWAP_ENDPOINTS=300 ECO_SWAP_ROUNDS=2 \
+	  ECO_ROUTE_END_ITER=30 ECO_REPAIR=1 ECO_SETUP_MARGIN=10 ECO_HOLD_ALLOWANCE=1 ECO_REPAIR_DESIGN=1 ECO_HOLD_CELL_STEPS=1
 	$(call TOP_STAGE,flow/scripts/net_names.tcl,6_4_names,4)
 
 # FILL, NETLIST AND GDS

@@ -26,8 +26,16 @@ set reports $::env(REPORTS_DIR)
 if {$route_attempt > 0} {
   source $::env(FASTROUTE_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # A level may cap the router's iterations (ECO_ROUTE_END_ITER), as its
+  # route stage does: at the top the last markers of top-e4 and top-e7 stood
+  # through the router's 64 iterations, which took most of the ECO's time.
+  set route_options {}
+  if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+    set route_options [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+    puts "eco: the incremental route takes at most $::env(ECO_ROUTE_END_ITER) iterations"
+  }
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1 {*}$route_options} message]
   set log [utl::teeStringEnd]
   if {$failed} {
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
