@@ -128,14 +128,10 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route_top.t
 # the test modes' allowances, as global route does, takes hold buffers on
 # missing paths a delay step down where the hold through them allows it, and
 # repairs slew on the routed wires (42 misses at SS in top-s13).
-# The ECO closes M7 inside the partitions' outer west and east edges, where
-# the route dropped vias into the top's obstruction (flow/scripts/eco.tcl,
-# PARTITION EDGE BANDS).
-TOP_EDGE_BANDS := u_slice0 west 0.6 u_slice2 west 0.6 u_slice1 east 0.6 u_slice3 east 0.6
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl \
 	flow/scripts/hold_allowance.tcl $(TOP_BACK_END)
 	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,$(TOP_ECO_THREADS)) ECO_SWAP_ENDPOINTS=300 ECO_SWAP_ROUNDS=2 \
-	  ECO_ROUTE_END_ITER=30 ECO_EDGE_BANDS='$(TOP_EDGE_BANDS)' ECO_REPAIR=1 ECO_SETUP_MARGIN=10 ECO_HOLD_ALLOWANCE=1 ECO_REPAIR_DESIGN=1 ECO_HOLD_CELL_STEPS=1
+	  ECO_ROUTE_END_ITER=30 ECO_REPAIR=1 ECO_SETUP_MARGIN=10 ECO_HOLD_ALLOWANCE=1 ECO_REPAIR_DESIGN=1 ECO_HOLD_CELL_STEPS=1
 	$(call TOP_STAGE,flow/scripts/net_names.tcl,6_4_names,4)
 
 # FILL, NETLIST AND GDS

@@ -469,84 +469,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# PARTITION EDGE BANDS
-# At the top, the global route's gcell column over a partition's outer west
-# edge (x 26.79 to 27.36 um over the edge at 27.024) offers M7 across the
-# whole column, but M1 to M6 only on the 0.23 um outside the partition,
-# where a via must also keep the wide-metal spacing of 0.072 um to the top's
-# obstruction. The router ran nets down M7 inside the outline there and
-# dropped their vias into the obstruction: top-r16 and top-r18 ended with
-# such markers, top-e4 and top-e7 too, and top-r19's fifth iteration held
-# 10 shorts inside the outline and 6 spacing faults at x 27.024 and 214.512
-# (it cleared them by its 22nd). ECO_EDGE_BANDS lists "instance side width"
-# triples; each band closes M7 inside that edge to the given width, so that
-# the nets routed again here cannot drop a via there, and the nets that
-# already run M7 through a band are routed again with the others. The bands
-# are drawn after the incremental global route, which would otherwise count
-# the closed tracks against guides that already pass there.
-set edge_bands {}
-set band_nets [dict create]
-if {[info exists ::env(ECO_EDGE_BANDS)]} {
-  foreach {name side width} $::env(ECO_EDGE_BANDS) {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [lsearch {west east} $side] < 0} {
-      error "eco: ECO_EDGE_BANDS names $name $side, which is no instance edge"
-    }
-    set box [$inst getBBox]
-    set band_dbu [ord::microns_to_dbu $width]
-    if {$side eq "west"} {
-      lappend edge_bands [list [$box xMin] [$box yMin] [expr {[$box xMin] + $band_dbu}] [$box yMax]]
-    } else {
-      lappend edge_bands [list [expr {[$box xMax] - $band_dbu}] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  # A wire is read as paths of points; each M7 point and each M7 segment
-  # between two points is tested against the bands.
-  set decoder [odb::new_dbWireDecoder]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    $decoder begin [$net getWire]
-    set layer ""
-    set previous {}
-    for {set op [$decoder next]} {$op != $::odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-      if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
-          || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
-        set layer [[$decoder getLayer] getName]
-        set previous {}
-        continue
-      }
-      if {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
-        set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-        set bottom [[$via getBottomLayer] getName]
-        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
-        continue
-      }
-      if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} {
-        continue
-      }
-      lassign [$decoder getPoint] x y
-      if {$layer eq "M7"} {
-        set from [expr {[llength $previous] ? $previous : [list $x $y]}]
-        set xa [expr {min($x, [lindex $from 0])}]
-        set xb [expr {max($x, [lindex $from 0])}]
-        set ya [expr {min($y, [lindex $from 1])}]
-        set yb [expr {max($y, [lindex $from 1])}]
-        foreach band $edge_bands {
-          lassign $band x0 y0 x1 y1
-          if {$xb >= $x0 && $xa <= $x1 && $yb >= $y0 && $ya <= $y1} {
-            dict set band_nets [$net getName] 1
-          }
-        }
-      }
-      set previous [list $x $y]
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  puts "eco: [llength $edge_bands] edge bands on M7, [dict size $band_nets] nets with M7 in them"
-}
-
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -554,8 +476,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_record $net]
-      && [lsearch -exact $marker_nets $name] < 0 && ![dict exists $outline_nets $name]
-      && ![dict exists $band_nets $name]} {
+      && [lsearch -exact $marker_nets $name] < 0 && ![dict exists $outline_nets $name]} {
     continue
   }
   lappend changed $name
@@ -569,10 +490,6 @@ set listing [open $reports/6_4_eco_nets.txt w]
 puts $listing [join $changed \n]
 close $listing
 global_route -end_incremental -congestion_report_file $reports/6_4_eco_congestion.rpt
-set m7 [[ord::get_db_tech] findLayer M7]
-foreach band $edge_bands {
-  odb::dbObstruction_create $block $m7 {*}$band
-}
 write_db $::env(RESULTS_DIR)/6_4_eco_placed.odb
 
 # The detailed router keeps its own copy of the design after its first call
