@@ -83,6 +83,9 @@ slice-s19s  464994e  sign-off run  +11.0    -        +4.0    -        0      3,2
 slice-r12   010a8ea  ECO, GDS      +6.4     0        +5.9    0        0      3,284 um2  release 1.0 run (make signoff in a clean clone): netlist and views identical to slice-r11; ECO route met DRT-1231 twice, clean at the third attempt
 slice-s20   010a8ea  sign-off run  +11.0    -        +4.0    -        0      3,284 um2  on slice-r12: SIGNOFF PASS, 28 pass; 15.80 mW
 slice-s20s  010a8ea  sign-off run  +11.0    -        +4.0    -        0      3,284 um2  shift workload: SIGNOFF PASS, 28 pass; 6.61 mW
+slice-r14   4a1550a  ECO, GDS      +6.4     0        +5.9    0        0      3,284 um2  rebuild from the committed files on a new machine (77 min on 8 threads): placement, global route, ECO and final figures as slice-r12; checksums in top_twelfth_pass.rst
+slice-s21   4a1550a  sign-off run  +11.0    -        +4.0    -        0      3,284 um2  on slice-r14, signoff 1.6d: SIGNOFF PASS, 29 pass; 15.80 mW, IR 0.52%
+slice-s21s  4a1550a  sign-off run  +11.0    -        +4.0    -        0      3,284 um2  shift workload: SIGNOFF PASS, 29 pass; 6.61 mW, IR 0.28%
 =========== ======== ============= ======== ======== ======= ======== ====== ========== ================================================
 
 Records: ``slice_first_signoff.rst`` (both runs), ``slice_threshold_swaps.rst`` (runs slice-e3 and slice-s12) and ``slice_eco_route.rst`` (runs slice-e4 to slice-s13).
@@ -239,8 +242,18 @@ top-r18     -        routed        -77.4    -0.78    +0.5    -        4      4,3
 top-e7      -        ECO           -117.0   -0.66    +10.0   -        2      4,366 um2  ECO of top-r18: 315 swaps (9 hold-buffer steps), 223 nets routed again (second attempt after DRT-1231); 2 h 45 min; the listed misses scan links of the flow SDC
 top-s19     -        sign-off run  +8.8     -        +8.8    -        2      4,366 um2  on top-e7, views of 32c156e: SIGNOFF FAIL, 26 pass; routing (2 markers at u_slice2's west edge), record (no --record); open macros; IR 1.20% at 64.5 mW; flat timing 8 of 8 pass (+5.1 ps, hold +3.8 ps)
 top-s19s    -        sign-off run  +8.8     -        +8.8    -        2      4,366 um2  shift workload: the same, 26 pass; IR 0.71%
+top-p29     4a1550a  placement     0.0      0.0      -       -        -      -          RTL of 90c87d9 (C10, C11) on slice-r14's views; synthesis 25,188 cells
+top-c35     4a1550a  tree          -76.1    -0.53    +7.7    -        -      4,234 um2  1,395 hold buffers; 30,588 cells
+top-g42     4a1550a  GR, repair    -243.5   -1.30    -15.9   0        -      4,438 um2  16 endpoints, the listed ones scan links into u_slice3 and u_slice2; hold u_slice1/lane_box[0]; 2,835 hold buffers
+top-r19     4a1550a  routed        -251.0   -1.47    +0.9    -        0      4,438 um2  route 52.4 min on 12 threads, 43.1 GB; no violation from the 22nd iteration; at the 5th, 10 shorts inside the partitions' west edge
+top-e8      4a4eda1  ECO           -108.2   -0.53    +9.7    -        0      4,444 um2  214 swaps, 206 nets routed again at the first attempt, 33.3 min on 10 threads; setup aim 10 ps
+top-s20     4a4eda1  sign-off run  -7.8     -        +3.5    -        0      4,444 um2  on top-e8: SIGNOFF FAIL, 26 pass; setup 4 lane inputs into u_lanes/ready_q (input delay reference 18.9 ps later than the ECO's); routing only on its pending row; IR 1.17% at 64.4 mW
+top-s20s    4a4eda1  sign-off run  -7.8     -        +3.5    -        0      4,444 um2  shift workload: the same; IR 0.71% at 43.5 mW
+top-e9      d12ded6  ECO           -109.4   -0.54    +9.7    -        0      4,446 um2  top-r19 with setup aim 30 ps: 411 swaps, 290 nets routed again (second attempt after DRT-1231), 65.6 min on 10 threads
+top-s21     d12ded6  sign-off run  -6.8     -        +3.6    -        0      4,446 um2  on top-e9: SIGNOFF FAIL, 27 pass; setup trv_data[349] into u_slice3 (1 endpoint, behind three hold buffers); routing passes; IR 1.17% at 64.5 mW; flat timing 7 of 8 (capture FF hold -2.5 ps)
+top-s21s    d12ded6  sign-off run  -6.8     -        +3.6    -        0      4,446 um2  shift workload: the same, 27 pass; IR 0.71% at 43.6 mW
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13), ``top_tenth_pass.rst`` (runs top-p27 to top-s18s) and ``top_eleventh_pass.rst`` (runs top-p28 on). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13), ``top_tenth_pass.rst`` (runs top-p27 to top-s18s), ``top_eleventh_pass.rst`` (runs top-p28 to top-s19s) and ``top_twelfth_pass.rst`` (runs slice-r14 on). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.

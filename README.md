@@ -10,120 +10,74 @@ macros each) under a top level (`hrm_top`) that holds the lane distributor,
 the launch table with four destination banks, the record writer, the
 AXI4-Lite registers and the test and BIST control.
 
-![routed hrm_top (eleventh pass, run top-e7 on top-r18): four partitions in a 2x2 array, top logic in the strips, lane bits dropping straight on M7 over both rows with relays in the row channel](runs/hrm_top_route_r18.png)
+![routed hrm_top (twelfth pass, run top-e9 on top-r19): four partitions in a 2x2 array, top logic in the strips, lane bits dropping straight on M7 over both rows with relays in the row channel](runs/hrm_top_route_r19.png)
 
 **Release 1.0 is commit 010a8ea.** Its figures come from one `make signoff`
 in a clean clone of that commit with an empty `build/` (runs slice-r12 to
-top-s9s, 3 h 47 min, [runs/release_1_0.rst](runs/release_1_0.rst)).
+top-s9s, 3 h 47 min, [runs/release_1_0.rst](runs/release_1_0.rst)). The
+RTL has changed since, so release 1.0 is not the current design.
 
-The block is **not signed off**. The partition is: its release layout
-(slice-r12) passes the sign-off command on both workloads (`SIGNOFF PASS`,
-runs slice-s20 and slice-s20s). The top (top-r11) passes DRC, LVS, IR drop,
-equivalence with the RTL, the level checks and the router (no marker), and
-its sign-off (top-s9, top-s9s) is `SIGNOFF FAIL`: setup misses by 73.6 ps at
-SS, hold in capture by 53.6 ps, and the clock port skew, clock slew and 78
-slew limits miss, all listed in `signoff/pending`. Flat timing fails in 7 of
-8 sessions. The project's own netlist simulations and targets pass.
+The block is **not signed off**. The partition is: its layout (slice-r14,
+rebuilt from the committed files with the figures of slice-r12) passes the
+sign-off command on both workloads (`SIGNOFF PASS`, 29 checks, runs
+slice-s21 and slice-s21s). The top, laid out again on the RTL of commit 90c87d9
+(route top-r19 and ECO top-e9, both with no router violation), is
+`SIGNOFF FAIL` on both workloads with 27 checks passed (top-s21,
+top-s21s): setup misses by 6.8 ps at SS in func and mbist on one lane bit,
+`trv_data[349]` into `u_slice3`, behind three hold buffers, and `macros`
+stays open on its pending row. Hold (+3.6 ps at FF), routing, the
+electrical and clock checks, DRC, LVS, equivalence and IR drop (1.17%,
+0.71% shift) pass. The flow reads the input delays' reference clock
+18.9 ps earlier than sign-off, so its ECO saw that lane bit met
+([runs/top_twelfth_pass.rst](runs/top_twelfth_pass.rst)).
 
-After the release, commit a51068c made the top's hold repair see the test
-modes' allowances ([runs/top_seventh_pass.rst](runs/top_seventh_pass.rst)),
-and the eighth pass (commits 43bae0c to 78be737,
-[runs/top_eighth_pass.rst](runs/top_eighth_pass.rst)) drove each lane bit
-straight down to the south row from a drop buffer above its north pin,
-balanced the clock at each register's active edge, timed the reset pins as
-capture does, declared the scan links between partitions false in func and
-mbist with a proof on the netlists, and let the top's ECO swap thresholds in
-two rounds. Its routed top (top-r14, sign-off top-s13 and top-s13s) fails
-only `record` (run without `--record`), with every other miss on a pending
-row: setup -3.2 ps on 17 lane bits and -11.1 ps at `scan_out[2]`, capture
-hold -0.4 ps on one reset input, port skew 71.5 ps, clock slew 137.1 ps,
-42 slew limits and one router marker; IR drop 1.27% and func and shift hold
-pass. These are not release figures: the release stays 1.0.
+Flat timing of both netlists passes 7 of 8 sessions and misses hold in
+capture at FF by 2.5 ps, a path that the top's sign-off reads through the
+partition view at +3.6 ps; the scan-link proof, the netlist simulations
+(scan shift, BIST, four-state reset) and the 25 measured targets pass.
 
-The ninth pass ([runs/top_ninth_pass.rst](runs/top_ninth_pass.rst)) holds
-the scan-out lockup latches at their pins, gives far `axi_clk` registers
-trunks of their own, gives the reset inputs the AXI hold margin, and lets
-the top's ECO repair slew and hold on the routed wires with the test modes'
-allowances. Its routed top (top-r15, ECO top-e3, sign-off top-s15 and
-top-s15s, working tree before this commit) passes port skew (28.9 ps),
-output setup, hold in every mode, the slew limits and the router (no
-marker), and fails setup by 107.2 ps on 4 endpoints, three of them from
-one lane bit behind six hold buffers that the ECO put on it, and clock slew
-(155.7 ps at TT) at the writer's hold gates.
+The RTL was frozen at commit 611d05e. The changes C3, C4, C9, C10 and C11
+of the closure review ([doc/design_review.rst](doc/design_review.rst))
+came after it; the last two, at commit 90c87d9, change the top only: warp
+completion waits for launches still on their way to the warp counts, and a
+register read accepted as the core reset enters returns the register. The
+top's layout of the twelfth pass is a new top run on that RTL, not an ECO
+of an earlier database, so no ECO patch or metal change applies to it. Each
+pass's runs and figures are in [runs/runs.rst](runs/runs.rst) and its
+records.
 
-The tenth pass ([runs/top_tenth_pass.rst](runs/top_tenth_pass.rst), commits
-ca9ec33 and 9c56f2b) cuts each lane drop with a BUFx6f relay in the row
-channel; the south lane pins see 102 ps of slew at SS on average at global
-route, against 290 ps before. Its routed top (top-r17, ECO top-e5,
-sign-off top-s17 and top-s17s, commit 9c56f2b's files in a working clone
-on the partition of slice-r12) is the first that meets every timing and
-electrical check of the sign-off command: setup +13.2 ps at SS, hold
-+5.1 ps at FF in every mode, clock slew 36.3 ps, port skew 29.6 ps, no slew
-miss, no router marker, IR drop 1.01% (0.71% shift), DRC, LVS and
-equivalence pass. Both runs are still `SIGNOFF FAIL`: `slack` and `clocks`
-failed only on their pending rows, which nothing filled any more and which
-are now removed, `record` because the runs were not recorded, and `macros`
-stays open on its pending row. Flat timing fails 2 of 8 sessions (func and
-mbist at SS, -27.4 ps on 11 control inputs of the south partitions); the
-own checks otherwise pass. No clean-clone `make signoff` of this flow has
-run, so these are not release figures. The sign-off times the partitions by
-their views, which `write_timing_model` writes without the partition SDC's
-derates, so its figures on paths into a partition read up to 30.9 ps better
-than flat timing's (see the open list).
-
-The eleventh pass ([runs/top_eleventh_pass.rst](runs/top_eleventh_pass.rst),
-commits 32c156e and 9eb47bd) writes the partition views with the derates
-and with each input check as a table over the input slew, so that the top
-reads paths into a partition as flat timing does; it repairs the top's hold
-on the lane branches instead of the lane trunks, with the flow SDC's scan
-paths out of the repair's setup guard, and makes the lane relays BUFx12f.
-Its routed top (top-r18, ECO top-e7, sign-off top-s19 and top-s19s, on
-slice-r12 with views regenerated by 32c156e, in a working clone of 9eb47bd's
-flow files) passes setup (+8.8 ps at SS) and hold (+8.8 ps at FF) in every
-mode on the corrected views, with the electrical, clock, DRC, LVS, IR
-(1.20% sustained, 0.71% shift) and equivalence checks, and flat timing now
-passes all 8 sessions (setup +5.1 ps at SS, hold +3.8 ps at FF), as do the
-scan-link proof, the netlist simulations and the targets. Both runs
-are `SIGNOFF FAIL` with 26 passed: `routing` fails on 2 router markers,
-spacing on M4 and M6 to the partition obstruction at `u_slice2`'s west edge
-(x 27.0 um), the cause already met in top-e4 and still not fixed; `record`
-fails because the runs were not recorded; `macros` stays open on its
-pending row. These are not release figures.
-
-The RTL is frozen at commit 611d05e, with the reviewed changes C3, C4 and C9
-of the closure review after it. The floorplan uses a die of 224.208 x
-262.44 um (die_area 58,841 um²), derived in the plan from partitions of
-91.584 x 98.28 um at 56% and the strips around them, and both outlines stand
-as `die_area_um2` goals in the locked limits.
+The floorplan uses a die of 224.208 x 262.44 um (die_area 58,841 um²),
+derived in the plan from partitions of 91.584 x 98.28 um at 56% and the
+strips around them, and both outlines stand as `die_area_um2` goals in the
+locked limits.
 
 ## Targets and results
 
-Figures come from the release run (commit 010a8ea) unless the last column
-names another run; the top-s17 rows are of commit 9c56f2b's files and the
-top-s19 rows of commit 9eb47bd's files, each in a working clone, not a
-clean-clone release run; top-s17 rests on partition views without the
-derates, top-s19 on views with them; [runs/runs.rst](runs/runs.rst) gives each run's commit.
+Figures come from the twelfth pass ([runs/top_twelfth_pass.rst](runs/top_twelfth_pass.rst)):
+the partition of slice-r14 and the top of top-e9, on commit d12ded6's
+files in the working tree, not a clean-clone release run;
+[runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition +11.0 ps; top +8.8 ps (release: -73.6 ps) | slice-s20, top-s19 |
-| hold at SS and FF | slack at least 0 | partition +4.0 ps at FF; top +9.0 ps func and shift, +8.8 ps capture at FF (release: -53.6 ps in capture) | slice-s20, top-s19 |
-| within 5% of the period at placement | WNS at least -56 ps | partition +0.8 ps; top -1.7 ps | slice-r12, top-p22 |
-| sustained throughput | at least 4,000 results per kilocycle | 4,000 | top-s9, targets |
+| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition +11.0 ps; top **-6.8 ps** on one lane bit, `trv_data[349]` into `u_slice3` (func and mbist) | slice-s21, top-s21 |
+| hold at SS and FF | slack at least 0 | partition +4.0 ps at FF; top +7.6 ps func, shift and mbist, +3.6 ps capture at FF | slice-s21, top-s21 |
+| within 5% of the period at placement | WNS at least -56 ps | partition +0.8 ps; top 0.0 ps | slice-r14, top-p29 |
+| sustained throughput | at least 4,000 results per kilocycle | 4,000 | top-s21, targets |
 | prune latency | at most 8 edges | largest box latency 8 edges (11 bench runs) | targets |
-| partition size | estimated 21,000 cells; planned 17,397 from RTL freeze (synthesized at `FIFO_DEPTH` 13) | 17,397 synthesized, 20,958 routed | slice-s20 |
-| top size | estimated 18,000 cells of its own; planned 24,770 from RTL freeze (synthesized) | 24,491 synthesized, 31,547 placed and routed (with 1,152 lane drops and 1,152 relays) | targets on top-e7 |
-| SLVT share | at most 25% of cells | partition 1.9%, top 1.5%, routed | targets on top-e7 |
-| hold buffers | under 10% of cell area | partition 6.2%, top 5.5%, routed | targets on top-e7 |
+| partition size | estimated 21,000 cells; planned 17,397 from RTL freeze (synthesized at `FIFO_DEPTH` 13) | 17,397 synthesized, 20,958 routed | slice-s21 |
+| top size | estimated 18,000 cells of its own; planned 24,770 from RTL freeze (synthesized) | 25,188 synthesized on the RTL of 90c87d9, 32,399 placed and routed (with 1,152 lane drops and 1,152 relays) | top-s21, targets on top-e9 |
+| SLVT share | at most 25% of cells | partition 1.9%, top 1.4%, routed | targets on top-e9 |
+| hold buffers | under 10% of cell area | partition 6.2%, top 5.7%, routed | targets on top-e9 |
 | partition utilization | 56% at the start | 55.6% of the scan netlist on the final core | targets |
 | channels between partitions | at most 10 um | 4.32 and 9.72 um | targets |
-| top global route | no overflow | 0 at global route; 2 router markers after the ECO of the eleventh pass (none in top-s17) | top-g41, top-s19 |
-| static IR drop, partition share | at most 0.6% | 0.52% on VSS at 15.80 mW, sustained workload; 0.28% at 6.61 mW, shift | slice-s20, slice-s20s |
-| static IR drop, top share | at most 1.8% | 1.01% on VSS at 63.7 mW, sustained workload (at a lane relay in the row channel); 0.71% at 43.4 mW, shift ([runs/ir_drop.rst](runs/ir_drop.rst)) | top-s17, top-s17s |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-s9 |
-| coverage | 90% of lines and branches | 100% and 100% | top-s9 |
-| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF PASS on both workloads; top: SIGNOFF FAIL on both workloads, 26 pass: routing (2 markers at `u_slice2`'s west edge), record (not recorded), macros open; slack, electrical, clocks, drc, lvs, equiv and ir pass | slice-s20, slice-s20s, top-s19, top-s19s |
-| flat timing, every mode and corner | pass | 8 of 8 sessions pass: setup +5.1 ps at SS, hold +3.8 ps at FF (release: 7 of 8 fail) | flat timing on top-s19 |
+| top global route | no overflow | 0 at global route; no router violation after the route and the ECO | top-g42, top-r19, top-e9 |
+| static IR drop, partition share | at most 0.6% | 0.52% on VSS at 15.80 mW, sustained workload; 0.28% at 6.61 mW, shift | slice-s21, slice-s21s |
+| static IR drop, top share | at most 1.8% | 1.17% on VSS at 64.5 mW, sustained workload; 0.71% at 43.6 mW, shift ([runs/ir_drop.rst](runs/ir_drop.rst) for the grid) | top-s21, top-s21s |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | bench-6, top-s21 |
+| coverage | 90% of lines and branches | 100% and 100% | bench-6, top-s21 |
+| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF PASS on both workloads, 29 pass; top: **SIGNOFF FAIL** on both workloads, 27 pass: slack (the lane bit above), macros open; routing, electrical, clocks, drc, lvs, equiv and ir pass | slice-s21, slice-s21s, top-s21, top-s21s |
+| flat timing, every mode and corner | pass | **7 of 8 sessions pass**: capture at FF misses hold by 2.5 ps (a `u_slice2` drain entry into a destination bank's address pin); setup +23.4 ps at SS, where the top's sign-off reads the lane bit at -6.8 ps through the partition view | flat timing on top-s21 |
 
 Every miss is listed in `signoff/pending` with its figure. SRAM timing and
 power rest on the kit's typical-only macro views and are estimates; the
@@ -133,44 +87,52 @@ SRAM estimates).
 ## Status
 
 Closed: specification, plan and review table (R1 to R11, S1 to S3, P1, P2,
-L1 to L5, F1 to F5, and C1 to C9 of the closure review); full RTL of both
+L1 to L5, F1 to F5, and C1 to C11 of the closure review); full RTL of both
 levels; the reference model and the bench; constraints for the four modes
 at both levels; the partition flow from synthesis to GDS and views, signed
-off; the top flow from synthesis to GDS and views, with both sign-off
-variants; the CI checks with coverage; the own checks (flat timing, targets,
+off; the top flow from synthesis to GDS, with both sign-off variants (its
+views step fails, see below); the CI checks with coverage; the own checks (flat timing, targets,
 scan shift, four-state reset, BIST on netlists, chain map), `make signoff`
 and `make handoff`, run from a clean clone for release 1.0.
 
-Open, in the order we expect to work on them (figures of top-s19, eleventh
-pass, unless named):
+Open, in the order we expect to work on them (figures of the twelfth pass,
+[runs/top_twelfth_pass.rst](runs/top_twelfth_pass.rst)):
 
-- Flat timing, closed on the eleventh pass. On the tenth (top-e5) 2 of 8
-  sessions failed (func and mbist
-  setup -27.4 ps at SS on 11 endpoints, `u_launch/slice_launch_slot[4]`
-  into `u_slice3`'s slot gates). Part of that gap was that
-  `write_timing_model` leaves the 5% derates out of the partition views and
-  writes each input check at an ideal input transition; `views.tcl` now
-  rewrites each check from the partition's own derated timing as a table
-  over the input slew (commit 32c156e), and read on top-e5 the new views
-  give -30.0 ps on that path where the old gave +24.3 ps. On the eleventh
-  pass (top-s19) flat timing passes all 8 sessions: setup +5.1 ps at SS
-  (the controls +41.4 ps), hold +3.8 ps at FF; its pending row is removed.
-- Router markers: top-e7 ends with 2 spacing markers on M4 and M6 between
-  top nets and the partition obstruction at `u_slice2`'s west edge
-  (x 27.0 um); the route stage (top-r18) left 4 at the same edge, and top-e4 (ninth pass) stopped on
-  one M6 short at `u_slice0`'s west edge, beside the west column's VSS
-  stripe on M7. The cause is not fixed, so the eleventh pass fails
-  `routing` (pending row `hrm_top:routing`).
+- Setup at the top: one lane bit, `trv_data[349]` into `u_slice3`, misses
+  by 6.8 ps at SS in func and mbist (top-s21; pending row `hrm_top:slack`).
+  Its path holds three BUFx2 hold buffers (243 ps) for the pin's hold at
+  FF; a threshold step on one of them, judged on sign-off's extraction in
+  every mode, is the next try.
+- The flow reads the SDC before its parasitics, so the clock pin that
+  `at_mean_arrival` gives the input delays as their reference arrives
+  18.9 ps earlier in the flow's sessions than in sign-off (top-e8), and the
+  flow reads every input path that much better. The top's ECO aims setup
+  30 ps above zero to cover it; reading the SDC after the parasitics is a
+  change to the shared stage scripts, which sets the partition's stages
+  running again by their content stamps, so it waits for a partition run.
+- The partitions' outer west edge: the global route's gcell column over it
+  offers M7 across the column but the lower layers only on the 0.23 um
+  outside, and the detailed router drops vias from M7 inside the outline
+  into the top's obstruction before it clears them (10 such shorts at the
+  fifth iteration of top-r19, none left at its 22nd; markers left in the
+  eleventh pass). An M7 band closed inside those edges before global
+  routing, in a top-only stage, is the fix to try.
+- `make top-views` stops on STA-2204 in `flow/scripts/views.tcl` (line
+  67) on the top; the eleventh pass changed the script for the
+  partition's input checks, and no record names a run of it on the top
+  since. The top's hand-off views, and so `make handoff` and `make
+  signoff`, do not complete on this pass.
 - The macros check: the top is laid out with its own copy of the partition
   abstract without the M6 obstruction (pending row `hrm_top:macros`).
-- A release from one `make signoff` of the eleventh-pass flow has not been
-  run; `record` passes only in such a run (`TOP_RECORD=--record`).
+- A release from one `make signoff` of the current flow in a clean clone
+  has not been run. The twelfth pass's sign-off runs wrote their figures to
+  `runs/signoff.csv` (`record` not applicable: written, not compared).
 - The flow SDC still times the scan links between partitions and the scan
-  enable at the core period, which no sign-off mode does. Hold repair now
+  enable at the core period, which no sign-off mode does. Hold repair
   leaves those paths out of its setup guard (`hold_allowance.tcl`), so the
-  flow's own reports read them far short (the scan links into `u_slice3`
-  -117.0 ps after top-e7) while sign-off times them at the 5 ns scan
-  period. The top's tree stage is not bit-exact from run to run.
+  flow's own reports read them far short (-109.4 ps into `u_slice3` after
+  top-e9) while sign-off times them at the 5 ns scan period. The top's tree
+  stage is not bit-exact from run to run.
 
 ## Outside the sign-off command
 
