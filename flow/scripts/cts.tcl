@@ -155,12 +155,13 @@ puts "clock: $skew_flops lane valid and box registers behind $skew_buffers skew 
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, so the SDC
-# is read again now that the tree gives that arrival.
+# is read again now that the tree gives that arrival. It is read once the
+# wires are estimated, because at_mean_arrival picks its reference register
+# from the clock arrivals of that moment (see setup_corners.tcl).
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+read_checked_sdc $::env(SDC_FILE)
 report_stage 6_1_cts_tree
 
 # TIMING REPAIR

@@ -532,11 +532,12 @@ puts [format "clock: top registers %.1f to %.1f ps, 95%% by %.1f ps" $earliest $
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the top registers, so the
-# SDC is read again now that the tree gives that arrival.
+# SDC is read again now that the tree gives that arrival, once the wires are
+# estimated (see setup_corners.tcl).
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 detailed_placement
 estimate_parasitics -placement
+read_checked_sdc $::env(SDC_FILE)
 report_stage 6_1_cts_tree
 
 # TIMING REPAIR

@@ -12,7 +12,6 @@ if {$route_attempt > 0} {
   read_db $::env(RESULTS_DIR)/6_3_route.odb
 }
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 set_flow_parasitics
 set_flow_dont_use
 set block [ord::get_db_block]
@@ -71,6 +70,7 @@ if {$route_attempt > 0} {
   global_connect
   write_db $::env(RESULTS_DIR)/6_4_eco.odb
   read_extracted_parasitics $::env(OBJECTS_DIR)/6_4_eco.spef
+  read_checked_sdc $::env(SDC_FILE)
   report_stage 6_4_eco
   exit 0
 }
@@ -80,6 +80,10 @@ if {$route_attempt > 0} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_3_route.spef
 }
+# The SDC follows the extraction, as in sign-off, so that the port delays'
+# reference register is chosen on the routed clock wires (see
+# setup_corners.tcl).
+read_checked_sdc $::env(SDC_FILE)
 # A level that times its test modes by allowances in the flow
 # (hold_allowance.tcl) sets them here too, so that no swap or hold repair
 # below judges hold by func alone (ECO_HOLD_ALLOWANCE=1).

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 
 read_db $::env(RESULTS_DIR)/6_4_eco.odb
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 set_flow_parasitics
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -31,6 +30,7 @@ write_verilog -remove_cells $physical_only $results/6_final.v
 
 # TIMING ON EXTRACTED PARASITICS
 read_extracted_parasitics $results/6_final.spef
+read_checked_sdc $::env(SDC_FILE)
 report_stage 6_final
 report_clock_tree 6_final
 report_design_area

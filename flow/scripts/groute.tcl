@@ -2,17 +2,18 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 
 read_db $::env(RESULTS_DIR)/6_1_cts.odb
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 set_flow_parasitics
 set_flow_dont_use
 set reports $::env(REPORTS_DIR)
 
 # GLOBAL ROUTE
+# The SDC is read once the routed wires are estimated (see setup_corners.tcl).
 source $::env(FASTROUTE_TCL)
 pin_access
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $reports/6_2_congestion.rpt
 estimate_parasitics -global_routing
+read_checked_sdc $::env(SDC_FILE)
 report_stage 6_2_groute_first
 
 # REPAIR ON ROUTED PARASITICS

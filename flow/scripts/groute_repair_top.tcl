@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] hold_allowance.tcl]
 
 read_db $::env(RESULTS_DIR)/6_1_cts.odb
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 set_flow_parasitics
 set_flow_dont_use
 set block [ord::get_db_block]
@@ -41,6 +40,7 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/6_2_congestion.rpt
 estimate_parasitics -global_routing
+read_checked_sdc $::env(SDC_FILE)
 report_stage 6_2_groute_first
 
 # CLOCK BALANCE ON ROUTED WIRES

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 
 read_db $::env(RESULTS_DIR)/6_2_groute.odb
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 set_flow_parasitics
 set reports $::env(REPORTS_DIR)
 
@@ -32,5 +31,6 @@ write_db $::env(RESULTS_DIR)/6_3_route.odb
 
 # TIMING ON EXTRACTED PARASITICS
 read_extracted_parasitics $::env(OBJECTS_DIR)/6_3_route.spef
+read_checked_sdc $::env(SDC_FILE)
 report_stage 6_3_route
 report_design_area

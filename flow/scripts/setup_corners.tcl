@@ -12,6 +12,13 @@ foreach corner {slow fast} {
   }
 }
 
+# The SDCs set port delays with at_mean_arrival, which picks the register
+# whose clock arrival lies nearest the mean when the SDC is read and makes it
+# the delays' reference pin. Once the tree is built, each stage therefore
+# reads its SDC after its parasitics (estimated or extracted), as sign-off
+# reads its extraction before the SDC. Read before them, the reference of the
+# top's lane inputs arrived 18.9 ps earlier than in sign-off, and the flow
+# read those paths that much better (top-e9, top-s21).
 proc read_checked_sdc {path} {
   utl::teeStringBegin
   read_sdc $path

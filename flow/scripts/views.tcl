@@ -22,8 +22,9 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 set ::clock_tree_built 1
-read_checked_sdc $sdc_copy
 read_spef $::env(RESULTS_DIR)/6_final.spef
+# The SDC follows the extraction, as in sign-off (see setup_corners.tcl).
+read_checked_sdc $sdc_copy
 
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
@@ -54,7 +55,9 @@ foreach port [all_inputs -no_clocks] {
   foreach path [find_timing_paths -from $port -path_delay min_max -group_path_count 1] {
     set launch [get_property $path startpoint_clock]
     set capture [get_property $path endpoint_clock]
-    if {$launch eq "" || $capture eq ""} { continue }
+    # An unclocked start or end (an input that only a synchronizer reads)
+    # gives NULL, and such a path has no check to rewrite.
+    if {$launch in {"" NULL} || $capture in {"" NULL}} { continue }
     set launch [get_name $launch]
     set capture [get_name $capture]
     if {![dict exists $launch_of $name] || [lsearch -exact [dict get $launch_of $name] $launch] < 0} {
