@@ -314,8 +314,8 @@ ray done against writer backpressure               records wait in the drain buf
                                                    before. The next ray done waits at the FIFO head and stops the FIFO, boxes go
                                                    on, and ``trv_ready`` falls when the FIFO fills
 launch against a writer read of the same bank      the writer reads first; the launch waits one cycle
-launch taken at the edge that takes the last       taken or refused; the order is free. A launch taken at any
-write of the same ray's record                     later edge is taken
+launch at the edge that takes its ray's last write taken or refused; the order is free. A launch taken at any
+                                                   later edge is taken
 launch of an active ray                            refused and counted; ``launch_last`` still recorded
 two warps complete in one cycle                    both are marked pending; reported on successive cycles unless one is held
 a second last launch before its warp's report      one report
@@ -388,9 +388,11 @@ Each reset pin passes through a two-flop synchronizer and one more register
 stage, for assertion and for release. All three are clocked by ``axi_clk``,
 whose rising edges are also ``core_clk`` edges, so a domain enters reset at
 the third rising edge of ``axi_clk`` after its pin falls and leaves it at the
-third rising edge of ``axi_clk`` after its pin rises. Every functional flop of
-the domain and the gating of the domain's ports switch at that edge, so a
-port closes in the same cycle in which the logic behind it enters reset. The AXI readies,
+third rising edge of ``axi_clk`` after its pin rises. The gating of the
+domain's ports switches at that edge, so no port accepts a transfer at a later
+edge, and the domain's flops take their reset values at the next edge of the
+domain's clock. A read accepted at the edge at which the core domain enters
+reset can therefore return a value from before the reset. The AXI readies,
 which must also close with the core reset, are timed against ``axi_clk``, and
 a core reset that began between two ``axi_clk`` edges could not reach them in
 time. The core synchronizer therefore runs on ``axi_clk`` too. Because
