@@ -33,7 +33,9 @@ TOP_STAGE = env time -f '$(2): %e s, %M kB peak' \
 
 TOP_RTL := rtl/hrm_pkg.sv $(wildcard rtl/hrm_top*.sv) rtl/hrm_ram_256x32.sv rtl/hrm_mbist_march.sv \
 	rtl/hrm_clock_gate.sv rtl/hrm_clock_mux.sv rtl/hrm_reset_sync.sv
-TOP_VIEWS := $(TOP_SLICE_LEF) $(SLICE_VIEWS)/hrm_slice_slow.lib $(SLICE_VIEWS)/hrm_slice_fast.lib
+# The partition's views count by content, as the sources do (stamps.mk): a
+# partition run that writes the same views again reruns nothing here.
+TOP_VIEWS := $(TOP_SLICE_LEF) $(call stamp,$(SLICE_VIEWS)/hrm_slice_slow.lib $(SLICE_VIEWS)/hrm_slice_fast.lib)
 TOP_SETUP := flow/scripts/setup.tcl flow/common.mk $(TOP_CONFIG) flow/hrm_top/layer_rc.tcl $(TOP_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-groute top-image top-early check-floorplan clean-top \
@@ -55,9 +57,9 @@ top-views: $(TOP_BUILD)/views/hrm_top.lef
 # The slice views come from the partition flow.
 $(SLICE_VIEWS)/hrm_slice_slow.lib $(SLICE_VIEWS)/hrm_slice_fast.lib: $(SLICE_VIEWS)/hrm_slice.lef
 
-$(TOP_SLICE_LEF): $(SLICE_VIEWS)/hrm_slice.lef flow/scripts/top_abstract.py
+$(TOP_SLICE_LEF): $(call stamp,$(SLICE_VIEWS)/hrm_slice.lef) flow/scripts/top_abstract.py
 	mkdir -p $(dir $@)
-	python3 flow/scripts/top_abstract.py $< $@
+	python3 flow/scripts/top_abstract.py $(SLICE_VIEWS)/hrm_slice.lef $@
 
 # SYNTHESIS
 # The platform flow tracks its sources but not our settings, so its results

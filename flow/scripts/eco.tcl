@@ -87,9 +87,23 @@ read_checked_sdc $::env(SDC_FILE)
 # A level that times its test modes by allowances in the flow
 # (hold_allowance.tcl) sets them here too, so that no swap or hold repair
 # below judges hold by func alone (ECO_HOLD_ALLOWANCE=1).
+# Such a level's flow SDC also times the paths from scan_en and into the scan
+# inputs on core_clk, which no sign-off mode does (see hold_allowance.tcl).
+# They missed setup by up to 109 ps in this stage at the top (top-e9), where
+# they counted as the block's worst setup and among the endpoints short of
+# the aim that the swaps and the repair below work on. This session leaves
+# them out of setup, as the hold repair at the top does.
+proc exclude_scan_setup {} {
+  if {[llength [info procs scan_setup_ends]] == 0} {
+    return
+  }
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [scan_setup_ends]
+}
 if {[info exists ::env(ECO_HOLD_ALLOWANCE)] && $::env(ECO_HOLD_ALLOWANCE)} {
   source [file join [file dirname [info script]] hold_allowance.tcl]
   set_hold_allowances
+  exclude_scan_setup
 }
 # Setup is aimed ECO_SETUP_MARGIN ps above zero (0 unless the level sets
 # it), since sign-off extracts the wires itself and read the top's lane bits
@@ -419,7 +433,9 @@ if {$hold_short > 0} {
   # repair had put three BUFx2 on a drop net of 200 um (top-e3); the drops
   # end at a relay after about 105 um since the tenth pass.
   if {[llength [info procs repair_hold_on_branches]] > 0} {
+    # It takes the scan paths' setup exceptions off when it ends.
     repair_hold_on_branches -hold_margin 10 -skip_pin_swap -skip_buffer_removal
+    exclude_scan_setup
   } else {
     repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_buffer_removal
   }
@@ -456,6 +472,21 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# ENDPOINTS LEFT SHORT
+# The endpoints that the swaps and the repair leave under their aims, on
+# this session's parasitics (extracted, with the repaired nets estimated),
+# are listed, so that a run record can name them before sign-off reads them.
+set short_list [open $reports/6_4_eco_short.txt w]
+foreach {side aim} [list max $setup_aim min 8] {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max $aim]
+  puts "eco: after repair [llength $ends] [expr {$side eq "max" ? "setup" : "hold"}] endpoints below $aim ps"
+  foreach end $ends {
+    puts $short_list [format "%s %-60s %8.1f" $side [get_full_name [[$end vertex] pin]] \
+      [get_property $end slack]]
+  }
+}
+close $short_list
 
 # INCREMENTAL ROUTE
 set outline_nets [dict create]

@@ -126,6 +126,41 @@ unset_timing_derate
 set_input_transition 0 $data_inputs
 set nominal [measure]
 
+# CLOCK TO OUTPUT AT THE FAST CORNER
+# write_timing_model gives each output one clock-to-output arc, from the
+# longest path, and Liberty as OpenSTA reads it holds no second arc for
+# hold. The shortest path is shorter by the spread of the pins' capacitance
+# ranges and slews (9.4 ps nominal at FF on rec_slot[4] of the partition),
+# and where several registers reach an output by 92 ps (fifo_count[2]), so a
+# level above read hold through the view that much better than flat timing
+# (the capture miss of top-e9: +3.6 ps through the view, -2.5 ps flat). The fast view, where hold binds, therefore gives
+# each output edge its shortest path: its tables move by the shortest less
+# the longest arrival measured here, at the same load and without derates.
+# The slow and typical views keep the longest path, where setup binds.
+set output_shift [dict create]
+if {$flow_corner eq "fast"} {
+  foreach port [all_outputs] {
+    set name [get_name $port]
+    foreach clock [all_clocks] {
+      foreach launch {rise fall} {
+        foreach edge {rise fall} {
+          set times {}
+          foreach delay {max min} {
+            set end [lindex [find_timing_paths -${launch}_from $clock -${edge}_to $port -path_delay $delay \
+                               -group_path_count 1 -endpoint_path_count 1 -unconstrained] 0]
+            if {$end ne ""} {
+              lappend times [sta::time_sta_ui [[$end path] arrival]]
+            }
+          }
+          if {[llength $times] == 2} {
+            dict set output_shift $name [get_name $clock] $launch $edge [expr {[lindex $times 1] - [lindex $times 0]}]
+          }
+        }
+      }
+    }
+  }
+}
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$flow_corner -cell_name $::env(DESIGN_NAME) $raw_model
 
 proc clock_of_port {name} {
@@ -169,6 +204,11 @@ set shift_max 0
 set shift_min 1e9
 set pending_edge ""
 set index [join [lmap s $slews {format %.5f $s}] ", "]
+set delay_table ""
+set moved 0
+set moved_least 0
+set moved_most 0
+set unlaunched {}
 foreach line $text {
   if {!$template_written && [regexp {^\s*lu_table_template\(} $line]} {
     puts $out "  lu_table_template(input_slew_check) \{"
@@ -180,8 +220,44 @@ foreach line $text {
   if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {}
   if {[regexp {^\s*related_pin\s*:\s*"(.+)"} $line -> related]} {}
   if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {}
+  if {$flow_corner eq "fast" && $type in {rising_edge falling_edge}
+      && [regexp {^\s*cell_(rise|fall)\(} $line -> delay_table]} {
+    puts $out $line
+    continue
+  }
+  if {$delay_table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent numbers]} {
+    set launch [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+    set clock [clock_of_port $related]
+    if {![dict exists $output_shift $pin $clock $launch $delay_table]} {
+      error "views: the model has a $delay_table arc to $pin from the $launch edge of $clock, which no timed path of this session reaches"
+    }
+    set shift [dict get $output_shift $pin $clock $launch $delay_table]
+    if {$shift > 0.05} {
+      error "views: $pin $delay_table: the shortest path is [format %.3f $shift] ps longer than the longest"
+    }
+    set values [lmap v [split $numbers ,] {format %.5f [expr {[string trim $v] + $shift}]}]
+    puts $out "${indent}values(\"[join $values {,}]\");"
+    if {$moved == 0} {
+      set moved_least $shift
+      set moved_most $shift
+    }
+    set moved_least [expr {min($moved_least, $shift)}]
+    set moved_most [expr {max($moved_most, $shift)}]
+    incr moved
+    set delay_table ""
+    continue
+  }
   if {[regexp {^\s*(rise|fall)_constraint\(} $line] && $type ni {setup_rising hold_rising}} {
     error "views: $pin has a $type check, which this script does not rewrite"
+  }
+  # An input that no clock launches (at the top, mbist_en, which reaches
+  # only a synchronizer and has no input delay) keeps its checks as written.
+  if {[regexp {^\s*(rise|fall)_constraint\(scalar\) \{} $line] && ![dict exists $launch_of $pin]} {
+    if {[lsearch -exact $unlaunched $pin] < 0} {
+      lappend unlaunched $pin
+    }
+    puts $out $line
+    continue
   }
   if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent pending_edge]} {
     puts $out "$indent${pending_edge}_constraint(input_slew_check) \{"
@@ -216,6 +292,9 @@ foreach line $text {
   }
   puts $out $line
 }
+if {[llength $unlaunched] > 0} {
+  puts $report "# kept as written, no clock launches these inputs: [join $unlaunched { }]"
+}
 close $out
 close $report
 
@@ -240,6 +319,17 @@ if {$rewritten == 0} {
 }
 puts [format "views: %d checks rewritten; at an ideal edge the derates move them by %.1f to %.1f ps" \
   $rewritten $shift_min $shift_max]
+if {[llength $unlaunched] > 0} {
+  puts "views: checks kept as written on [llength $unlaunched] inputs that no clock launches: [join $unlaunched { }]"
+}
+if {$flow_corner eq "fast"} {
+  if {$moved == 0} {
+    file delete $out_path
+    error "views: no clock-to-output table found in the model"
+  }
+  puts [format "views: %d clock-to-output tables moved to the shortest path, by %.1f to %.1f ps" \
+    $moved $moved_least $moved_most]
+}
 
 if {$flow_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
