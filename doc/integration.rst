@@ -332,6 +332,30 @@ Memory BIST tests all 16 macros at once, at speed on ``core_clk``:
 #. Lower ``mbist_en``. The readies return at the third edge after it falls,
    and a ray launched afterwards behaves as after reset.
 
+Timing views
+------------
+
+``make handoff`` writes each level's Liberty view for one corner in an
+OpenROAD session of its own (``flow/scripts/views.tcl``), from the final
+netlist and its extraction. Each input's setup and hold checks are tables
+over the input transition, taken from the level's own timing with the
+derates on. An input that no clock launches keeps its checks as the model
+writer gives them: at the top, ``mbist_en``, which reaches only a
+synchronizer.
+
+The model writer gives each output one clock-to-output arc for each clock
+edge, from the longest path, and the OpenSTA on the project's machine reads
+no second arc for hold (Liberty's ``min_delay_flag``), so the three views
+differ there. The fast view gives each
+arc the level's shortest path from the clock pin, which hold at FF needs,
+and the slow and typical views give the longest, which setup at SS needs.
+Setup at FF, and hold at SS and TT, through a view therefore read better
+than on the netlist, by as much as the two paths differ: in the
+partition's views of run slice-r15, 4.3 to 128.7 ps, the most on outputs
+that several registers reach (``fifo_count``). A parent that signs off
+setup at FF or hold at SS through these views must allow for that, or time
+the block's netlist and SPEF instead, as the project's flat timing does.
+
 What is open
 ------------
 

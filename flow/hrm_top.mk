@@ -117,26 +117,22 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route_top.t
 # As in the partition, the last setup and hold misses of the routed database
 # are repaired in place. With nothing to repair the database is written
 # unchanged.
-# The top's threshold swaps take up to 300 missing endpoints in two rounds:
-# the flow SDC still times the scan links between partitions at the core
-# period, and the lane bits into the south row miss behind hold buffers that
-# global-route repair put on their port nets, which hold by 89 ps at FF once
-# routed (top-r13, trv_data[497] into u_slice1).
-# The top's round repairs on the routed database as the partition's does;
-# until the eighth pass it passed the database on with threshold swaps only
-# (ECO_REPAIR=0), since more than 100 endpoints missed there. It aims setup
-# 30 ps above zero: the stage reads the SDC before its parasitics, so the
-# reference register that at_mean_arrival picks for the input delays is not
-# sign-off's, and on top-e8 sign-off read the lane inputs into
-# u_lanes/ready_q 18.9 ps later than the stage (-7.8 against +11.1 ps, same
-# data path to the ps). The aim was 10 ps until then (sign-off read the lane
-# bits 3.2 ps short where the stage saw them met, top-s13). It judges hold with
-# the test modes' allowances, as global route does, takes hold buffers on
-# missing paths a delay step down where the hold through them allows it, and
-# repairs slew on the routed wires (42 misses at SS in top-s13).
+# The top's threshold swaps run while up to 1,000 endpoints lie under the
+# setup aim, in up to four rounds of the worst 100 each: on the routed top of
+# top-r20, with the SDC read after the extraction, 651 endpoints lay under
+# the 30 ps aim and 80 below zero, most of them u_launch/active_q behind the
+# fan-out of u_launch/head_bank (-39.9 ps); with the earlier limit of 300 the
+# swaps did not run at all.
+# The top's round repairs on the routed database as the partition's does. It
+# aims setup 30 ps above zero, since sign-off extracts the wires itself and
+# read the lane bits 3.2 ps short where the stage saw them met (top-s13). It
+# judges hold with the test modes' allowances, as global route does, takes
+# hold buffers on missing paths a delay step down where the hold through
+# them allows it, and repairs slew on the routed wires (42 misses at SS in
+# top-s13).
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl \
 	flow/scripts/hold_allowance.tcl $(TOP_BACK_END)
-	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,$(TOP_ECO_THREADS)) ECO_SWAP_ENDPOINTS=300 ECO_SWAP_ROUNDS=2 \
+	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,$(TOP_ECO_THREADS)) ECO_SWAP_ENDPOINTS=1000 ECO_SWAP_ROUNDS=4 \
 	  ECO_ROUTE_END_ITER=30 ECO_REPAIR=1 ECO_SETUP_MARGIN=30 ECO_HOLD_ALLOWANCE=1 ECO_REPAIR_DESIGN=1 ECO_HOLD_CELL_STEPS=1
 	$(call TOP_STAGE,flow/scripts/net_names.tcl,6_4_names,4)
 

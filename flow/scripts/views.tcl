@@ -128,8 +128,8 @@ set nominal [measure]
 
 # CLOCK TO OUTPUT AT THE FAST CORNER
 # write_timing_model gives each output one clock-to-output arc, from the
-# longest path, and Liberty as OpenSTA reads it holds no second arc for
-# hold. The shortest path is shorter by the spread of the pins' capacitance
+# longest path, and this OpenSTA reads no second arc for hold (Liberty's
+# min_delay_flag). The shortest path is shorter by the spread of the pins' capacitance
 # ranges and slews (9.4 ps nominal at FF on rec_slot[4] of the partition),
 # and where several registers reach an output by 92 ps (fifo_count[2]), so a
 # level above read hold through the view that much better than flat timing
