@@ -12,8 +12,8 @@ been run yet. Bench runs name the run record in which they passed
 (``bench-2``, commit 9e18296). C3 and C4 come from the top's timing reports
 after RTL freeze, and their layout figures are pending until the top is
 rebuilt on the new RTL. C10 and C11 come from reading the top's RTL against
-the interface specification after RTL freeze (commit 90c87d9); the top was
-laid out again with them in the twelfth pass.
+the interface specification after RTL freeze (commit 90c87d9); the top
+layout of the thirteenth pass carries them.
 
 .. list-table::
    :header-rows: 1
@@ -520,9 +520,9 @@ laid out again with them in the twelfth pass.
      - ``+test=launch`` (cases of a second last launch, a launch at and after
        the last write, two completions at one edge, launches held by a bank
        read) and the late launches of ``+test=random``, bench-6; top
-       layout top-e9, whose netlist passes equivalence with the RTL and
-       gate-level simulation in sign-off run top-s21
-       (``top_twelfth_pass.rst``)
+       layout top-e11, whose netlist passes equivalence with the RTL and
+       gate-level simulation in sign-off run top-s23
+       (``top_thirteenth_pass.rst``)
    * - C11
      - medium
      - A read accepted at the edge at which the core domain enters reset
@@ -530,4 +530,4 @@ laid out again with them in the twelfth pass.
        the front end took its value.
      - The read register is left out of the core reset.
      - ``+test=resets`` (ID and CTRL read at the reset entry edge), bench-6;
-       top layout top-e9, sign-off run top-s21 as for C10
+       top layout top-e11, sign-off run top-s23 as for C10

@@ -292,9 +292,9 @@ mbist    0           0             ``core_clk``, ``axi_clk``                    
 There are eight chains. Each runs through ``u_slice0`` to ``u_slice3``, each
 partition on its own phase, and then through the top's own segment on
 phase 0, with a lockup latch at the end of every segment. The chain lengths
-(2,388 to 2,393 flops), the segment order, the lockup latches and the
-inversion of each chain are listed in *Scan chains*, which ``make
-chain-map`` generates from the stitched databases.
+(2,390 to 2,395 flops in the layout of run top-e11), the segment order, the
+lockup latches and the inversion of each chain are listed in *Scan
+chains*, which ``make chain-map`` generates from the stitched databases.
 
 In shift the tester must hold both resets released. ``scan_in`` is taken on
 phase 0. ``scan_out`` leaves the top segment's lockup latch, so it changes at
@@ -359,42 +359,31 @@ the block's netlist and SPEF instead, as the project's flat timing does.
 What is open
 ------------
 
+The figures below are those of the thirteenth pass, on commit afab3a1's
+files in a working clone, not a release run (``runs/top_thirteenth_pass.rst``):
+the partition of run slice-r15 and the top of run top-e11. The partition
+passes the sign-off command on both workloads (slice-s22, slice-s22s). The
+top passes every check of the command on both workloads but ``macros``,
+which stays open on its pending row (top-s23, top-s23s): setup +8.9 ps at
+SS, hold +2.4 ps at FF, IR drop 1.19% (0.71% shift).
+
 Each row of ``signoff/pending`` with its figure:
 
 =========================== ========= =========================================================
 row                         run       figure
 =========================== ========= =========================================================
-``hrm_top:slack``           top-s9    setup -73.6 ps func and mbist SS (15 endpoints: scan
-                                      links between partitions timed at the core period, four
-                                      lane bits into ``u_slice2``); hold -0.2 ps func FF,
-                                      -11.1 ps shift FF, -53.6 ps capture FF (960 endpoints)
-``hrm_top:clocks``          top-s9    port skew 81.5 ps func SS against 55.6 ps (2 of 349),
-                                      clock slew 246.4 ps at TT against 60 ps (20 pins)
-``hrm_top:electrical``      top-s9    78 slew misses at SS, worst 0.41 ns against 0.32 ns
-``hrm_top:macros``          top-r11   the top is laid out with its own copy of the partition
+``hrm_top:macros``          top-e11   the top is laid out with its own copy of the partition
                                       abstract without the M6 obstruction (reason in the row);
                                       DRC and LVS run on the real partition layout
-``flat_timing``             release   7 of 8 sessions fail: setup -128.7 ps func SS, hold
-                                      -2.2 ps func FF, -18.2 ps shift FF, -57.1 ps capture FF
+``flat_timing``             top-e11   6 of 8 sessions pass; hold -2.1 ps at FF in shift and
+                                      capture on ``s_axi_awvalid`` into ``u_axi``, which the
+                                      top's sign-off reads at +2.7 ps: flat timing counts the
+                                      input delays from a register 4.8 ps earlier, since it
+                                      takes the mean clock arrival over the partitions'
+                                      registers too; setup +5.6 ps at SS
 =========================== ========= =========================================================
 
-No row starts with ``tool:``: the sign-off command compares every macro
-input since the scan links between partitions are in the RTL (C9), and
-``equiv`` and ``rtl`` prove all 3,207 registers and 1,221 outputs of the
-top. The ``routing`` row was removed after the release run, which found
-nothing under it.
-
-The project's own checks (README, section Outside the sign-off command) ran
-in the same make signoff. The scan shift, BIST and four-state reset
-simulations and the targets script pass, and flat timing fails as listed.
-After the release, commit a51068c changed the top's hold repair for the
-test modes (``runs/top_seventh_pass.rst``); these notes give the release's
-figures. Since then, ``signoff/pending`` has lost the ``hrm_top:slack``,
-``hrm_top:clocks`` and ``hrm_top:electrical`` rows: on the tenth pass
-(top-s17, commit 9c56f2b's files in a working clone, not a release run)
-nothing failed under them. The ``flat_timing`` row went after the eleventh
-pass (top-s19, commit 9eb47bd's files in a working clone, not a release
-run), whose flat timing passed all 8 sessions on partition views that carry
-the derates (``runs/top_eleventh_pass.rst``); that pass fails ``routing`` on
-2 router markers at ``u_slice2``'s west edge, now the row
-``hrm_top:routing``. ``hrm_top:macros`` stays.
+No row starts with ``tool:``. The project's own checks (README, section
+Outside the sign-off command) ran on the same layout: the scan-path proof,
+the scan shift, BIST and four-state reset simulations of the final
+netlists and the targets script pass, and flat timing fails as listed.

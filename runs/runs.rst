@@ -86,6 +86,9 @@ slice-s20s  010a8ea  sign-off run  +11.0    -        +4.0    -        0      3,2
 slice-r14   4a1550a  ECO, GDS      +6.4     0        +5.9    0        0      3,284 um2  rebuild from the committed files on a new machine (77 min on 8 threads): placement, global route, ECO and final figures as slice-r12; checksums in top_twelfth_pass.rst
 slice-s21   4a1550a  sign-off run  +11.0    -        +4.0    -        0      3,284 um2  on slice-r14, signoff 1.6d: SIGNOFF PASS, 29 pass; 15.80 mW, IR 0.52%
 slice-s21s  4a1550a  sign-off run  +11.0    -        +4.0    -        0      3,284 um2  shift workload: SIGNOFF PASS, 29 pass; 6.61 mW, IR 0.28%
+slice-r15   518d5f0  ECO, GDS      +6.5     0        +7.3    0        0      3,278 um2  from the tree on, SDC read after the parasitics (bd7278e): tree -0.3, GR +1.0, routed -2.1 ps; ECO 41 swaps, 104 nets, DRT-1231 in 3 of 4 route attempts; fast view on shortest paths
+slice-s22   518d5f0  sign-off run  +5.4     -        +7.2    -        0      3,278 um2  on slice-r15: SIGNOFF PASS, 29 pass; 15.65 mW, IR 0.45%
+slice-s22s  518d5f0  sign-off run  +5.4     -        +7.2    -        0      3,278 um2  shift workload: SIGNOFF PASS, 29 pass; 6.55 mW, IR 0.28%
 =========== ======== ============= ======== ======== ======= ======== ====== ========== ================================================
 
 Records: ``slice_first_signoff.rst`` (both runs), ``slice_threshold_swaps.rst`` (runs slice-e3 and slice-s12) and ``slice_eco_route.rst`` (runs slice-e4 to slice-s13).
@@ -252,8 +255,18 @@ top-s20s    4a4eda1  sign-off run  -7.8     -        +3.5    -        0      4,4
 top-e9      d12ded6  ECO           -109.4   -0.54    +9.7    -        0      4,446 um2  top-r19 with setup aim 30 ps: 411 swaps, 290 nets routed again (second attempt after DRT-1231), 65.6 min on 10 threads
 top-s21     d12ded6  sign-off run  -6.8     -        +3.6    -        0      4,446 um2  on top-e9: SIGNOFF FAIL, 27 pass; setup trv_data[349] into u_slice3 (1 endpoint, behind three hold buffers); routing passes; IR 1.17% at 64.5 mW; flat timing 7 of 8 (capture FF hold -2.5 ps)
 top-s21s    d12ded6  sign-off run  -6.8     -        +3.6    -        0      4,446 um2  shift workload: the same, 27 pass; IR 0.71% at 43.6 mW
+top-p30     518d5f0  placement     -0.2     0.0      -       -        -      -          slice-r15's views; synthesis as top-p29
+top-c36     518d5f0  tree          -80.9    -0.60    +8.5    -        -      4,250 um2  SDC read after the estimate; 1,605 hold buffers (fast view on shortest paths); 30,763 cells
+top-g43     518d5f0  GR, repair    -232.7   -1.75    -9.4    0        -      4,463 um2  19 endpoints, the listed ones scan links into u_slice3; 3,099 hold buffers
+top-r20     518d5f0  routed        -233.1   -2.62    -10.9   -        0      4,463 um2  route 60.0 min on 12 threads, 43.2 GB; no violation at the 20th iteration; without the scan paths -39.9 ps (u_launch)
+top-e10     518d5f0  ECO           -        -        -       -        -      -          stopped in its incremental route: 651 endpoints under the 30 ps aim, over the swap limit of 300, so no setup swap or repair ran
+top-e11     afab3a1  ECO           -234.2   -1.85    +9.4    -        0      4,472 um2  top-r20 with swaps up to 1,000 endpoints: 587 swaps, 283 nets routed again at the first attempt, 51.0 min on 10 threads; the listed misses scan links
+top-s22     afab3a1  sign-off run  +8.9     -        +2.4    -        0      4,472 um2  on top-e11: SIGNOFF FAIL, 27 pass; slack fails only on its pending row, which nothing fails under; open macros; IR 1.19% at 64.5 mW; flat timing 6 of 8 (hold -2.1 ps)
+top-s22s    afab3a1  sign-off run  +8.9     -        +2.4    -        0      4,472 um2  shift workload: the same, 27 pass; IR 0.71% at 43.6 mW
+top-s23     -        sign-off run  +8.9     -        +2.4    -        0      4,472 um2  on top-e11 with the hrm_top:slack row removed from signoff/pending: SIGNOFF OPEN, 28 pass, open macros; IR 1.19% at 64.5 mW
+top-s23s    -        sign-off run  +8.9     -        +2.4    -        0      4,472 um2  shift workload: SIGNOFF OPEN, 28 pass, open macros; IR 0.71% at 43.6 mW
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13), ``top_tenth_pass.rst`` (runs top-p27 to top-s18s), ``top_eleventh_pass.rst`` (runs top-p28 to top-s19s) and ``top_twelfth_pass.rst`` (runs slice-r14 on). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13), ``top_tenth_pass.rst`` (runs top-p27 to top-s18s), ``top_eleventh_pass.rst`` (runs top-p28 to top-s19s), ``top_twelfth_pass.rst`` (runs slice-r14 to top-s21s) and ``top_thirteenth_pass.rst`` (runs slice-r15 on). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.
