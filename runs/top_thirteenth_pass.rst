@@ -1,5 +1,5 @@
 Thirteenth pass: the flow reads its SDC as sign-off does, the fast views take the shortest paths (runs slice-r15 on)
-==================================================================================================================
+====================================================================================================================
 
 Why
 ---
@@ -269,15 +269,18 @@ that difference, is open; the miss is in ``signoff/pending``
 - ``make scan-path-proof``: PROVEN (32 partition scan outputs reach scan
   inputs only, 8 scan_in bits of ``hrm_slice`` reach 8 scan flop inputs
   only, 4 scan flop masters ignore SI with SE at 0).
-- ``make checks-sim`` on the final netlists: CHECKS_SIM_RESULT The chain
+- ``make checks-sim`` on the final netlists: scan shift through all 8
+  chains (9,644 shift cycles of 5 ns, every sample matching), BIST clean
+  (``mbist_done`` 2,566 core cycles after ``mbist_en``) and with each of the
+  three injected faults, and the four-state reset check pass. The chain
   map (``doc/scan_chains.rst``, 2,390 to 2,395 flops) came out as that of
   the twelfth pass.
 - ``make targets``: 25 rows measured, none failed; top SLVT 1.1% (375 of
   32,675 cells), hold buffers 6.2% of the top's cell area (3,190 buffers)
   and 6.3% of the partition's (2,812).
 
-Not run in this pass: a clean-clone ``make signoff`` (release), and
-``make handoff`` as one command (its steps ran: both levels' GDS and
-views).
+``make handoff`` then completed in the working tree on these results,
+reran no stage and wrote both levels' hand-off files. Not run in this
+pass: a clean-clone ``make signoff`` (release).
 
 Local CI on commit afab3a1: passed, rc=0, 719 s (clean clone, empty HOME).
