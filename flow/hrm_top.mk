@@ -126,14 +126,16 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/scripts/route_top.t
 # The top's round repairs on the routed database as the partition's does. It
 # aims setup 30 ps above zero, since sign-off extracts the wires itself and
 # read the lane bits 3.2 ps short where the stage saw them met (top-s13). It
-# judges hold with the test modes' allowances, as global route does, takes
-# hold buffers on missing paths a delay step down where the hold through
-# them allows it, and repairs slew on the routed wires (42 misses at SS in
-# top-s13).
+# judges hold with the test modes' allowances, as global route does, and
+# with the allowances of the top's input paths for the test modes and for
+# flat timing (HOLD_INPUT_ALLOWANCES, hold_allowance.tcl), takes hold buffers
+# on missing paths a delay step down where the hold through them allows it,
+# and repairs slew on the routed wires (42 misses at SS in top-s13).
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl \
 	flow/scripts/hold_allowance.tcl $(TOP_BACK_END)
 	$(call TOP_STAGE,flow/scripts/eco.tcl,6_4_eco,$(TOP_ECO_THREADS)) ECO_SWAP_ENDPOINTS=1000 ECO_SWAP_ROUNDS=4 \
-	  ECO_ROUTE_END_ITER=30 ECO_REPAIR=1 ECO_SETUP_MARGIN=30 ECO_HOLD_ALLOWANCE=1 ECO_REPAIR_DESIGN=1 ECO_HOLD_CELL_STEPS=1
+	  ECO_ROUTE_END_ITER=30 ECO_REPAIR=1 ECO_SETUP_MARGIN=30 ECO_HOLD_ALLOWANCE=1 ECO_REPAIR_DESIGN=1 ECO_HOLD_CELL_STEPS=1 \
+	  HOLD_INPUT_ALLOWANCES=1
 	$(call TOP_STAGE,flow/scripts/net_names.tcl,6_4_names,4)
 
 # FILL, NETLIST AND GDS

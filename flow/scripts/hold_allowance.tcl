@@ -22,6 +22,29 @@
 #   capture held axi_rst_n into u_axi_reset_sync/meta_n by -0.4 ps at FF
 #   (top-s13) with only the base margin.
 #
+# Where a level asks for it (HOLD_INPUT_ALLOWANCES=1, the top's ECO on the
+# routed database), the paths from the data inputs to the top's own
+# registers get two more allowances, as minimum delays from those ports:
+#
+# - Input paths on the routed top of top-r20 (ECO top-e11), read at FF in
+#   this stage's func timing and in sign-off (top-s22): the AXI requests
+#   held 38.2 ps less in shift and capture than here, all of them by the
+#   same amount, and the other inputs 4.1 ps less (launch_warp[5], 10.0 here,
+#   5.9 in shift). The AXI margin above covers 20 ps of the 38.2.
+# - Flat timing reads the SDC on the top and the partition netlists
+#   together, so that at_mean_arrival picks the input delays' reference
+#   register among the partitions' registers too. At FF that register
+#   clocked 4.8 ps before the one that sign-off picks among the top's own
+#   registers in shift and capture, and 4.2 ps before in func (top-e11), and
+#   every input path held that much less there: s_axi_awvalid into
+#   u_axi/write_index[2] read -2.1 ps flat and +2.7 ps in sign-off.
+#
+# The AXI requests therefore get 20 ps more (38.2 + 4.8 = 43 ps in all, 40
+# of them allowed, and the ECO's hold aim of 8 ps on top), and the other data
+# inputs 8 ps (4.1 + 4.8 = 8.9 ps, against 8 ps allowed and the same aim).
+# The partitions' pins are left out: their input paths hold by the capture
+# allowance above and read 82 ps or more flat (top-e11).
+#
 # set_hold_allowances returns the number of constraints that it set.
 
 namespace eval hold_allowance {
@@ -30,6 +53,9 @@ namespace eval hold_allowance {
   variable tree_margin 15
   variable axi_margin 20
   variable base_hold 8
+  # Minimum delays from the data inputs to the top's registers, in ps.
+  variable axi_input_margin 20
+  variable input_margin 8
 }
 
 proc hold_allowance::capture_pins {starts} {
@@ -102,13 +128,56 @@ proc set_hold_allowances {} {
   foreach name [dict keys $axi_pins] {
     hold_allowance::pin_uncertainty [get_pins $name] $axi
   }
+  set inputs_held 0
+  if {[info exists ::env(HOLD_INPUT_ALLOWANCES)] && $::env(HOLD_INPUT_ALLOWANCES)} {
+    set inputs_held [hold_allowance::input_allowances]
+  }
   set setup_after [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
   if {$setup_after ne $setup_before} {
     error "hold allowance: setup moved from $setup_before to $setup_after"
   }
   puts "hold allowance: $crossing ps uncertainty on the clock pins of [llength $slices] partitions,\
     $skew ps minimum delay from them, $axi ps uncertainty on [dict size $axi_pins] AXI register clock pins"
-  return [expr {2 * [llength $slices] + [dict size $axi_pins]}]
+  return [expr {2 * [llength $slices] + [dict size $axi_pins] + $inputs_held}]
+}
+
+# The minimum delays from the data inputs (every input but the clocks) to the
+# data pins of the top's registers, clock gates and SRAMs; the partitions'
+# pins are left out. Returns the number of constraints set.
+proc hold_allowance::input_allowances {} {
+  variable axi_input_margin
+  variable input_margin
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    if {![regexp {^u_slice\d/} [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
+  set clock_ports [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set requests [get_ports {s_axi_awaddr* s_axi_awprot* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+    s_axi_bready s_axi_araddr* s_axi_arprot* s_axi_arvalid s_axi_rready}]
+  set request_names [lmap port $requests { get_full_name $port }]
+  set others {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {![dict exists $clock_ports $name] && [lsearch -exact $request_names $name] < 0} {
+      lappend others $port
+    }
+  }
+  if {[llength $ends] == 0 || [llength $requests] == 0 || [llength $others] == 0} {
+    error "hold allowance: [llength $ends] register pins, [llength $requests] AXI request ports and\
+      [llength $others] other data inputs found"
+  }
+  set_min_delay $axi_input_margin -from $requests -to $ends
+  set_min_delay $input_margin -from $others -to $ends
+  puts "hold allowance: $axi_input_margin ps minimum delay from [llength $requests] AXI request ports and\
+    $input_margin ps from [llength $others] other data inputs to [llength $ends] register pins of the top"
+  return 2
 }
 
 # HOLD REPAIR ON THE LANE BRANCHES
