@@ -171,7 +171,7 @@ top-signoff: $(TOP_BUILD)/6_final.gds
 top-signoff-shift: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/hrm_top.toml --out $(TOP_BUILD)/signoff-shift -j 8 $(SHIFT_WORKLOAD) $(TOP_RECORD)
 
-# The full top run left the DRC deck out (run top-s1), so it runs on its own.
+# The DRC deck alone, in a folder of its own; the full sign-off runs it too.
 top-drc: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/hrm_top.toml --only drc --out $(TOP_BUILD)/signoff-drc -j 4
 

@@ -5,13 +5,14 @@
 # clk pin, then the worst hold slack at the fast corner.
 source [file join [file dirname [info script]] .. scripts setup_corners.tcl]
 read_db $::env(PROBE_DB)
-read_checked_sdc $::env(PROBE_SDC)
 set_flow_parasitics
 if {$::env(PROBE_PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
+# The SDC follows the parasitics, as in the stages (setup_corners.tcl).
+read_checked_sdc $::env(PROBE_SDC)
 foreach clock [sta::all_clocks] {
   sta::set_propagated_clock $clock
 }
