@@ -520,9 +520,9 @@ layout of the thirteenth pass carries them.
      - ``+test=launch`` (cases of a second last launch, a launch at and after
        the last write, two completions at one edge, launches held by a bank
        read) and the late launches of ``+test=random``, bench-6; top
-       layout top-e11, whose netlist passes equivalence with the RTL and
-       gate-level simulation in sign-off run top-s23
-       (``top_thirteenth_pass.rst``)
+       layout top-e12, whose netlist passes equivalence with the RTL and
+       gate-level simulation in sign-off run top-s24
+       (``top_fourteenth_pass.rst``)
    * - C11
      - medium
      - A read accepted at the edge at which the core domain enters reset
@@ -530,4 +530,4 @@ layout of the thirteenth pass carries them.
        the front end took its value.
      - The read register is left out of the core reset.
      - ``+test=resets`` (ID and CTRL read at the reset entry edge), bench-6;
-       top layout top-e11, sign-off run top-s23 as for C10
+       top layout top-e12, sign-off run top-s24 as for C10

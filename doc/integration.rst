@@ -104,6 +104,14 @@ this insertion delay into its own clock balance, for example by treating
 each clock pin as a sink with that latency. The figures are those of the
 release layout (top-r11), signed off in run top-s9.
 
+Read with the partitions as views, as the block's sign-off reads it,
+``at_mean_arrival`` takes the mean over the top's own registers. Read on
+the block's flat netlists, it takes the partitions' registers too, and its
+reference at FF then clocks 4.2 to 4.8 ps earlier (layout top-e11); every
+input's hold is smaller by that much. The layout holds the inputs under
+both readings: the top's ECO allows for it on every input path, and flat
+timing passes in every mode (run top-s24).
+
 =============================== ========= ========= =========
 mean arrival at the registers   SS        TT        FF
 =============================== ========= ========= =========
@@ -292,7 +300,7 @@ mbist    0           0             ``core_clk``, ``axi_clk``                    
 There are eight chains. Each runs through ``u_slice0`` to ``u_slice3``, each
 partition on its own phase, and then through the top's own segment on
 phase 0, with a lockup latch at the end of every segment. The chain lengths
-(2,390 to 2,395 flops in the layout of run top-e11), the segment order, the
+(2,390 to 2,395 flops in the layout of run top-e12), the segment order, the
 lockup latches and the inversion of each chain are listed in *Scan
 chains*, which ``make chain-map`` generates from the stitched databases.
 
@@ -359,31 +367,27 @@ the block's netlist and SPEF instead, as the project's flat timing does.
 What is open
 ------------
 
-The figures below are those of the thirteenth pass, on commit afab3a1's
-files in a working clone, not a release run (``runs/top_thirteenth_pass.rst``):
-the partition of run slice-r15 and the top of run top-e11. The partition
-passes the sign-off command on both workloads (slice-s22, slice-s22s). The
-top passes every check of the command on both workloads but ``macros``,
-which stays open on its pending row (top-s23, top-s23s): setup +8.9 ps at
-SS, hold +2.4 ps at FF, IR drop 1.19% (0.71% shift).
+The figures below are those of the thirteenth and fourteenth passes, in a
+working clone, not a release run (``runs/top_thirteenth_pass.rst``,
+``runs/top_fourteenth_pass.rst``): the partition of run slice-r15 (commit
+afab3a1's files) and the top of run top-e12 (commit 1e4ec5d's). The
+partition passes the sign-off command on both workloads (slice-s22,
+slice-s22s). The top passes every check of the command on both workloads
+but ``macros``, which stays open on its pending row (top-s24, top-s24s):
+setup +8.2 ps at SS, hold +2.4 ps at FF, IR drop 1.19% (0.71% shift).
 
 Each row of ``signoff/pending`` with its figure:
 
 =========================== ========= =========================================================
 row                         run       figure
 =========================== ========= =========================================================
-``hrm_top:macros``          top-e11   the top is laid out with its own copy of the partition
+``hrm_top:macros``          top-e12   the top is laid out with its own copy of the partition
                                       abstract without the M6 obstruction (reason in the row);
                                       DRC and LVS run on the real partition layout
-``flat_timing``             top-e11   6 of 8 sessions pass; hold -2.1 ps at FF in shift and
-                                      capture on ``s_axi_awvalid`` into ``u_axi``, which the
-                                      top's sign-off reads at +2.7 ps: flat timing counts the
-                                      input delays from a register 4.8 ps earlier, since it
-                                      takes the mean clock arrival over the partitions'
-                                      registers too; setup +5.6 ps at SS
 =========================== ========= =========================================================
 
 No row starts with ``tool:``. The project's own checks (README, section
 Outside the sign-off command) ran on the same layout: the scan-path proof,
 the scan shift, BIST and four-state reset simulations of the final
-netlists and the targets script pass, and flat timing fails as listed.
+netlists, the targets script and flat timing (8 of 8 sessions, setup
++5.0 ps at SS, hold +2.7 ps at FF) pass.

@@ -265,8 +265,11 @@ top-s22     afab3a1  sign-off run  +8.9     -        +2.4    -        0      4,4
 top-s22s    afab3a1  sign-off run  +8.9     -        +2.4    -        0      4,472 um2  shift workload: the same, 27 pass; IR 0.71% at 43.6 mW
 top-s23     -        sign-off run  +8.9     -        +2.4    -        0      4,472 um2  on top-e11 with the hrm_top:slack row removed from signoff/pending: SIGNOFF OPEN, 28 pass, open macros; IR 1.19% at 64.5 mW
 top-s23s    -        sign-off run  +8.9     -        +2.4    -        0      4,472 um2  shift workload: SIGNOFF OPEN, 28 pass, open macros; IR 0.71% at 43.6 mW
+top-e12     5009780  ECO           -234.2   -1.85    +9.4    -        0      4,474 um2  top-r20 with the input allowances (20 ps AXI, 8 ps other inputs): 586 swaps, 147 hold buffers, 340 nets routed again at the first attempt, 43.0 min on 10 threads
+top-s24     1e4ec5d  sign-off run  +8.2     -        +2.4    -        0      4,474 um2  on top-e12: SIGNOFF OPEN, 28 pass, open macros; input hold +11.9 ps; IR 1.19% at 64.5 mW; flat timing 8 of 8 (setup +5.0 ps, hold +2.7 ps)
+top-s24s    1e4ec5d  sign-off run  +8.2     -        +2.4    -        0      4,474 um2  shift workload: SIGNOFF OPEN, 28 pass, open macros; IR 0.71% at 43.6 mW
 =========== ======== ============= ======== ======== ======= ======== ====== ========================================================
 
 Records: ``top_first_placement.rst``, ``lane_register.rst`` (runs top-p3
-to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13), ``top_tenth_pass.rst`` (runs top-p27 to top-s18s), ``top_eleventh_pass.rst`` (runs top-p28 to top-s19s), ``top_twelfth_pass.rst`` (runs slice-r14 to top-s21s) and ``top_thirteenth_pass.rst`` (runs slice-r15 on). A dash in the commit column marks a run of a working tree that
+to top-g8), ``top_congestion.rst`` (runs top-p9 to top-g12), ``top_second_pass.rst`` (runs top-p12 to top-r4), ``top_third_pass.rst`` (runs top-c14 to top-s2s), ``top_fourth_pass.rst`` (runs top-s3 to top-r6), ``top_scan_links.rst`` (run top-p16), ``top_clock_tree.rst`` (runs top-c17 to top-g19), ``bench_mutants.rst`` (run top-p17), ``top_fifth_pass.rst`` (runs top-p18 to top-s6), ``top_sixth_pass.rst`` (runs top-g20 on, slice-r10 to slice-s18), ``release_1_0.rst`` (runs slice-r12 to top-s9s), ``top_seventh_pass.rst`` (runs top-g28 to top-g32, top-r12), ``top_eighth_pass.rst`` (runs top-p23 to top-s11s), ``top_ninth_pass.rst`` (runs top-e2 to top-g38, slice-r13), ``top_tenth_pass.rst`` (runs top-p27 to top-s18s), ``top_eleventh_pass.rst`` (runs top-p28 to top-s19s), ``top_twelfth_pass.rst`` (runs slice-r14 to top-s21s), ``top_thirteenth_pass.rst`` (runs slice-r15 to top-s23s) and ``top_fourteenth_pass.rst`` (runs top-e12 on). A dash in the commit column marks a run of a working tree that
 was changed again before it was committed; the record gives the change.

@@ -41,7 +41,7 @@ hrm_top-shift,bench_shift_end_ns,2264
 hrm_top-shift,bench_shift_start_ns,263
 hrm_top-shift,bench_steady_end_ns,2694
 hrm_top-shift,bench_steady_start_ns,470
-hrm_top-shift,cell_area_um2,4471.85
+hrm_top-shift,cell_area_um2,4473.89
 hrm_top-shift,core_area_um2,57794.7
 hrm_top-shift,die_area_um2,58841.1
 hrm_top-shift,excepted_endpoints,66
@@ -49,18 +49,18 @@ hrm_top-shift,exceptions,15
 hrm_top-shift,hold_slack_ns,0.002369
 hrm_top-shift,max_delays_ns,1.111
 hrm_top-shift,period_ns,1.111
-hrm_top-shift,power_mw,43.5662
-hrm_top-shift,setup_slack_ns,0.008916
+hrm_top-shift,power_mw,43.5664
+hrm_top-shift,setup_slack_ns,0.008237
 hrm_top-shift,synth_cells,25188
 hrm_top-shift,timed_endpoints,44018
-hrm_top-shift,wire_length_um,667777
+hrm_top-shift,wire_length_um,667792
 hrm_top-sustained,bench_cycles,2488
 hrm_top-sustained,bench_results_per_kcycle,4000
 hrm_top-sustained,bench_shift_end_ns,2264
 hrm_top-sustained,bench_shift_start_ns,263
 hrm_top-sustained,bench_steady_end_ns,2694
 hrm_top-sustained,bench_steady_start_ns,470
-hrm_top-sustained,cell_area_um2,4471.85
+hrm_top-sustained,cell_area_um2,4473.89
 hrm_top-sustained,core_area_um2,57794.7
 hrm_top-sustained,die_area_um2,58841.1
 hrm_top-sustained,excepted_endpoints,66
@@ -68,8 +68,8 @@ hrm_top-sustained,exceptions,15
 hrm_top-sustained,hold_slack_ns,0.002369
 hrm_top-sustained,max_delays_ns,1.111
 hrm_top-sustained,period_ns,1.111
-hrm_top-sustained,power_mw,64.532
-hrm_top-sustained,setup_slack_ns,0.008916
+hrm_top-sustained,power_mw,64.5321
+hrm_top-sustained,setup_slack_ns,0.008237
 hrm_top-sustained,synth_cells,25188
 hrm_top-sustained,timed_endpoints,44018
-hrm_top-sustained,wire_length_um,667777
+hrm_top-sustained,wire_length_um,667792

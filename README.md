@@ -10,7 +10,7 @@ macros each) under a top level (`hrm_top`) that holds the lane distributor,
 the launch table with four destination banks, the record writer, the
 AXI4-Lite registers and the test and BIST control.
 
-![routed hrm_top (thirteenth pass, run top-e11 on top-r20): four partitions in a 2x2 array, top logic in the strips, lane bits dropping straight on M7 over both rows with relays in the row channel](runs/hrm_top_route_r20.png)
+![routed hrm_top (fourteenth pass, ECO top-e12 on route top-r20): four partitions in a 2x2 array, top logic in the strips, lane bits dropping straight on M7 over both rows with relays in the row channel](runs/hrm_top_route_e12.png)
 
 **Release 1.0 is commit 010a8ea.** Its figures come from one `make signoff`
 in a clean clone of that commit with an empty `build/` (runs slice-r12 to
@@ -20,33 +20,33 @@ RTL has changed since, so release 1.0 is not the current design.
 The block is **not signed off**: the top's sign-off leaves one check open
 on its pending row. The partition (slice-r15) passes the sign-off command
 on both workloads (`SIGNOFF PASS`, 29 checks, runs slice-s22 and
-slice-s22s). The top (route top-r20, ECO top-e11) passes every check of
+slice-s22s). The top (route top-r20, ECO top-e12) passes every check of
 the command but `macros` on both workloads: `SIGNOFF OPEN`, 28 checks
-passed, `macros` open (runs top-s23 and top-s23s). Setup
-is met at SS in every mode (+8.9 ps at worst, in func and mbist) and hold
+passed, `macros` open (runs top-s24 and top-s24s). Setup
+is met at SS in every mode (+8.2 ps at worst, in func and mbist) and hold
 at FF (+2.4 ps at worst, in capture),
 and routing, the electrical and clock checks, DRC, LVS, equivalence and IR
 drop (1.19%, 0.71% shift) pass. `macros` stays open because the top is
 laid out with its own copy of the partition abstract
 (`hrm_top:macros` in `signoff/pending`).
 
-Flat timing of both netlists passes 6 of 8 sessions: it misses hold at FF
-by 2.1 ps in shift and capture on an AXI input that the top's sign-off
-reads at +2.7 ps, since flat timing counts the input delays from a
-register 4.8 ps earlier than sign-off does; the scan-link proof, the
-netlist simulations (scan shift, BIST, four-state reset) and the 25
-measured targets pass.
-The figures are those of the thirteenth pass
-([runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.rst)).
+Flat timing of both netlists passes all 8 sessions (setup +5.0 ps at SS,
+hold +2.7 ps at FF), and the scan-link proof, the netlist simulations
+(scan shift, BIST, four-state reset) and the 25 measured targets pass.
+The figures are those of the fourteenth pass
+([runs/top_fourteenth_pass.rst](runs/top_fourteenth_pass.rst)), whose
+top ECO holds every input path of the top to the hold that the test modes
+and flat timing leave it (`hold_allowance.tcl`).
 
 The RTL was frozen at commit 611d05e. The changes C3, C4, C9, C10 and C11
 of the closure review ([doc/design_review.rst](doc/design_review.rst))
 came after it; the last two, at commit 90c87d9, change the top only: warp
 completion waits for launches still on their way to the warp counts, and a
 register read accepted as the core reset enters returns the register. The
-top's layout of the thirteenth pass is a new run of both levels' flows on
-that RTL (the partition from its tree on), not an ECO of an earlier
-database, so no ECO patch or metal change applies to it. Each pass's runs
+layout is a run of both levels' flows on that RTL (the partition of the
+thirteenth pass, the top's route of the thirteenth pass and its ECO stage
+run again in the fourteenth), not an ECO of an earlier database, so no
+ECO patch or metal change applies to it. Each pass's runs
 and figures are in [runs/runs.rst](runs/runs.rst) and its records.
 
 The floorplan uses a die of 224.208 x 262.44 um (die_area 58,841 um²),
@@ -56,31 +56,34 @@ locked limits.
 
 ## Targets and results
 
-Figures come from the thirteenth pass ([runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.rst)):
-the partition of slice-r15 and the top of top-e11, on commit afab3a1's
-files in the working tree, not a clean-clone release run;
+Figures come from the thirteenth and fourteenth passes
+([runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.rst),
+[runs/top_fourteenth_pass.rst](runs/top_fourteenth_pass.rst)): the
+partition of slice-r15 and the top of top-e12, on the files of commits
+afab3a1 (partition) and 1e4ec5d (top) in the working tree, not a
+clean-clone release run;
 [runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition +5.4 ps; top +8.9 ps (func and mbist) | slice-s22, top-s23 |
-| hold at SS and FF | slack at least 0 | partition +7.2 ps at FF; top +2.4 ps capture, +2.7 ps shift, +5.9 ps func and mbist at FF | slice-s22, top-s23 |
+| `core_clk` 900 MHz, setup at SS with 5% OCV | slack at least 0 | partition +5.4 ps; top +8.2 ps (func and mbist) | slice-s22, top-s24 |
+| hold at SS and FF | slack at least 0 | partition +7.2 ps at FF; top +2.4 ps capture, +5.9 ps shift, func and mbist at FF | slice-s22, top-s24 |
 | within 5% of the period at placement | WNS at least -56 ps | partition +0.8 ps; top -0.2 ps | slice-r14, top-p30 |
-| sustained throughput | at least 4,000 results per kilocycle | 4,000 | top-s23, targets |
+| sustained throughput | at least 4,000 results per kilocycle | 4,000 | top-s24, targets |
 | prune latency | at most 8 edges | largest box latency 8 edges (11 bench runs) | targets |
 | partition size | estimated 21,000 cells; planned 17,397 from RTL freeze (synthesized at `FIFO_DEPTH` 13) | 17,397 synthesized, 20,963 routed | slice-s22 |
-| top size | estimated 18,000 cells of its own; planned 24,770 from RTL freeze (synthesized) | 25,188 synthesized on the RTL of 90c87d9, 32,675 placed and routed (with 1,152 lane drops and 1,152 relays) | top-s23, targets on top-e11 |
-| SLVT share | at most 25% of cells | partition 0.7%, top 1.1%, routed | targets on top-e11 |
-| hold buffers | under 10% of cell area | partition 6.3%, top 6.2%, routed | targets on top-e11 |
+| top size | estimated 18,000 cells of its own; planned 24,770 from RTL freeze (synthesized) | 25,188 synthesized on the RTL of 90c87d9, 32,703 placed and routed (with 1,152 lane drops and 1,152 relays) | top-s24, targets on top-e12 |
+| SLVT share | at most 25% of cells | partition 0.7%, top 1.1%, routed | targets on top-e12 |
+| hold buffers | under 10% of cell area | partition 6.3%, top 6.2%, routed | targets on top-e12 |
 | partition utilization | 56% at the start | 55.6% of the scan netlist on the final core | targets |
 | channels between partitions | at most 10 um | 4.32 and 9.72 um | targets |
-| top global route | no overflow | 0 at global route; no router violation after the route and the ECO | top-g43, top-r20, top-e11 |
+| top global route | no overflow | 0 at global route; no router violation after the route and the ECO | top-g43, top-r20, top-e12 |
 | static IR drop, partition share | at most 0.6% | 0.45% on VSS at 15.65 mW, sustained workload; 0.28% at 6.55 mW, shift | slice-s22, slice-s22s |
-| static IR drop, top share | at most 1.8% | 1.19% at 64.5 mW, sustained workload; 0.71% at 43.6 mW, shift ([runs/ir_drop.rst](runs/ir_drop.rst) for the grid) | top-s23, top-s23s |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | bench-6, top-s23 |
-| coverage | 90% of lines and branches | 100% and 100% | bench-6, top-s23 |
-| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF PASS on both workloads, 29 pass; top: **SIGNOFF OPEN** on both workloads, 28 pass, `macros` open on its pending row; slack, routing, electrical, clocks, drc, lvs, equiv and ir pass | slice-s22, slice-s22s, top-s23, top-s23s |
-| flat timing, every mode and corner | pass | **6 of 8 sessions pass**: hold at FF misses by 2.1 ps in shift and capture, from `s_axi_awvalid` into `u_axi/write_index`, which the top's sign-off reads at +2.7 ps: flat timing takes the input delays from a register 4.8 ps earlier; setup +5.6 ps at SS | flat timing on top-s22 |
+| static IR drop, top share | at most 1.8% | 1.19% at 64.5 mW, sustained workload; 0.71% at 43.6 mW, shift ([runs/ir_drop.rst](runs/ir_drop.rst) for the grid) | top-s24, top-s24s |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | bench-6, top-s24 |
+| coverage | 90% of lines and branches | 100% and 100% | bench-6, top-s24 |
+| sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF PASS on both workloads, 29 pass; top: **SIGNOFF OPEN** on both workloads, 28 pass, `macros` open on its pending row; slack, routing, electrical, clocks, drc, lvs, equiv and ir pass | slice-s22, slice-s22s, top-s24, top-s24s |
+| flat timing, every mode and corner | pass | 8 of 8 sessions pass: setup +5.0 ps at SS, hold +2.7 ps at FF (capture, out of a partition's record pins) | flat timing on top-s24 |
 
 Every miss is listed in `signoff/pending` with its figure. SRAM timing and
 power rest on the kit's typical-only macro views and are estimates; the
@@ -100,17 +103,9 @@ shift, four-state reset, BIST on netlists, chain map), `make signoff` and
 `make handoff`, run from a clean clone for release 1.0.
 
 Open, in the order we expect to work on them (figures of the thirteenth
-pass, [runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.rst)):
+and fourteenth passes, [runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.rst),
+[runs/top_fourteenth_pass.rst](runs/top_fourteenth_pass.rst)):
 
-- Flat timing misses hold at FF by 2.1 ps in shift and capture on the AXI
-  inputs (pending row `flat_timing`). The path is the same as in the top's
-  sign-off, which reads it at +2.7 ps. The input delays count from the
-  register that `at_mean_arrival` picks as nearest the mean clock arrival:
-  the top's sign-off sees only the top's registers, flat timing the
-  partitions' too, and its pick (`u_slice0/landed_words[72]`) arrives
-  4.8 ps earlier than sign-off's (`u_warps/count_q[650]`). Which registers
-  the port budgets count from, and with that whether the flow's hold aim
-  at the top's inputs must cover the difference, is open.
 - The macros check: the top is laid out with its own copy of the partition
   abstract without the M6 obstruction (pending row `hrm_top:macros`).
 - The partitions' outer west edge: the global route's gcell column over it
@@ -125,15 +120,27 @@ pass, [runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.rst)):
   and starts again, at most four times. The partition's ECO of slice-r15
   needed all four.
 - A release from one `make signoff` of the current flow in a clean clone
-  has not been run. The thirteenth pass's sign-off runs wrote their
+  has not been run. The fourteenth pass's sign-off runs wrote their
   figures to `runs/signoff.csv` (`record` not applicable: written, not
   compared).
 - The flow SDC still times the scan links between partitions and the scan
   enable at the core period, which no sign-off mode does. Hold repair and
   the ECO leave those paths out of setup (`hold_allowance.tcl`,
   `eco.tcl`), so the flow's reports read them far short (-234.4 ps into
-  `u_slice3` after top-e11) while sign-off times them at the 5 ns scan
+  `u_slice3` after top-e12) while sign-off times them at the 5 ns scan
   period. The top's tree stage is not bit-exact from run to run.
+- The top's input allowances (`hold_allowance.tcl`) are figures measured
+  on one layout (top-e11): the AXI requests hold 38.2 ps less in shift and
+  capture than in the flow's func timing, the other inputs 4.1 ps less,
+  and flat timing, which picks the port reference among the partitions'
+  registers too, 4.8 ps less again. The flow does not compute them, so a
+  layout whose clock tree moves those references apart needs them measured
+  again; sign-off and flat timing judge each layout.
+- The ECO's own counts and lists of endpoints under its aims query
+  `find_timing_paths` over the whole design, which in this OpenSTA left out
+  the AXI request paths once their minimum delays were set, while a query
+  of the `axi_clk` group listed them (probe on top-e11). The hold repair
+  itself sees them.
 
 ## Outside the sign-off command
 
