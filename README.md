@@ -59,9 +59,9 @@ locked limits.
 Figures come from the thirteenth and fourteenth passes
 ([runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.rst),
 [runs/top_fourteenth_pass.rst](runs/top_fourteenth_pass.rst)): the
-partition of slice-r15 and the top of top-e12, on the files of commits
-afab3a1 (partition) and 1e4ec5d (top) in the working tree, not a
-clean-clone release run;
+partition of slice-r15 (files of commit afab3a1) and the top of top-e12
+(ECO on commit 5009780's files, sign-off on 1e4ec5d's, which changed a
+probe and a comment) in the working tree, not a clean-clone release run;
 [runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 | target | requirement | measured | run |
