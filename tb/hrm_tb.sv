@@ -1763,6 +1763,50 @@ module hrm_tb;
                      model.records_seen - records_before, model.reports_seen - reports_before, RAYS, RAYS / 32));
   endtask
 
+  // A core reset while BIST runs, with mbist_en falling during the reset. Once the reset ends,
+  // every port accepts in every cycle: no BIST request from before the reset may reach the
+  // readies.
+  task automatic reset_during_bist();
+    int entries;
+    int start;
+
+    bist_mask          = 0;
+    bist_fail_earliest = 0;
+    mbist_done_seen    = 0;
+    mbist_fail_seen    = 0;
+    mbist_en           = 1;
+    mbist_change_edge  = edge_count;
+    run_cycles(40);
+    if (trv_ready != 0 || launch_ready)
+      fail("trv_ready or launch_ready high 40 edges into BIST");
+
+    entries = reset_entries;
+    align_phase(1);
+    core_rst_n = 0;
+    start = edge_count;
+    while (reset_entries == entries && edge_count - start < 10)
+      cycle();
+    if (reset_entries == entries)
+      fail("core reset during BIST was not seen");
+    mbist_en          = 0;
+    mbist_change_edge = edge_count;
+    run_cycles(8);
+
+    align_phase(1);
+    core_rst_n = 1;
+    start = edge_count;
+    while (release_edge <= start && edge_count - start < 10)
+      cycle();
+    if (release_edge <= start)
+      fail("release of the core reset during BIST was not seen");
+    for (int i = 0; i < 16; i++) begin
+      if (trv_ready != 4'b1111 || !launch_ready || mbist_done || mbist_fail)
+        fail($sformatf("edge %0d after the release of a reset during BIST, with mbist_en low: trv_ready %b launch_ready %b mbist_done %b mbist_fail %b",
+                       edge_count - release_edge, trv_ready, launch_ready, mbist_done, mbist_fail));
+      cycle();
+    end
+  endtask
+
   task automatic test_bist();
     logic [63:0]  regfile_bit;
     logic [127:0] ram128_bit;
@@ -1790,6 +1834,7 @@ module hrm_tb;
     hrm_fault_pkg::clear_faults();
 
     run_bist(16'h0000, 0);
+    reset_during_bist();
 
     slot_sweep(1);
     slot_sweep(0);
