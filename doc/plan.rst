@@ -884,7 +884,8 @@ All runs below are planned.
    * - ``+test=bist``
      - BIST with no ray active, STATUS and the failing-macro mask, then a
        launch and trace of all slots. A forced read-data bit must show the
-       failing macro.
+       failing macro. A core reset during BIST, with ``mbist_en`` falling
+       inside it, after which both readies stay high.
    * - ``+test=axi``
      - Register map, SLVERR on unlisted addresses, strobes on CTRL, counter
        clear with an event in the cycle of the clear, and a read after a write.

@@ -216,3 +216,47 @@ Open weaknesses:
   cycles).
 - Random traffic takes back 4 to 9 completions a run, and the order excuse
   is used once, in a directed case.
+
+Reset during BIST (bench-7, commit 07b60b3)
+-------------------------------------------
+
+A lost reset on the first flop of the ``mbist_en`` synchronizer
+(``rtl/hrm_top_mbist.sv``, ``enable_meta_q``, the reset assignment removed)
+passed all 11 runs of bench-6. It is not in the check's draw at the
+default seed. With that reset gone, the flop keeps its value through a core
+reset. When ``mbist_en`` was high before the reset and falls inside it, the
+synchronized enable is high for one edge after the release, and
+``trv_ready`` and ``launch_ready`` fall for one cycle with ``mbist_en`` low.
+The interface specification (Resets: every port accepts transfers in the
+first cycle after a reset ends; Memory BIST: the readies are low only while
+``mbist_en`` is high, three edges late) rules that out. No run reset the core
+domain while that flop was high.
+
+``+test=bist`` now starts one more BIST after its fault runs, and resets
+the core domain 40 edges into it. ``mbist_en`` falls once the reset is
+entered, and the reset is released 8 edges later. For 16 edges after the
+release the run asserts that ``trv_ready`` is 1111, ``launch_ready`` is 1,
+and ``mbist_done`` and ``mbist_fail`` are 0. The slot sweeps follow, as
+before.
+
+The mutant was tried on a scratch copy of the sources with line 41 of
+``rtl/hrm_top_mbist.sv`` emptied (``signoff run signoff/hrm_top.toml --only
+bench``): 18 of 19 items, ``test=bist`` fails::
+
+   BENCH ERROR edge 13104: edge 2 after the release of a reset during BIST, with mbist_en low: trv_ready 0000 launch_ready 0 mbist_done 0 mbist_fail 0
+   BENCH ERROR edge 13105: trv_ready low although every FIFO and box queue has room
+   BENCH ERROR edge 13105: launch_ready low with no record in flight
+
+The last two errors come from the bench's edge monitor, which catches the
+fault too, now that a run reaches it.
+
+``signoff run signoff/hrm_top.toml --only lock,design,bench,mutants,coverage``
+on 07b60b3 (bench-7): bench 19 of 19 items in 38 s, mutants 30 of 30
+(all) and 20 of 20 (control), coverage 575 of 575 lines and 212 of 212
+branches. The draw is the same as bench-6's, since the RTL did not change.
+
+Not run: gatesim with this bench. It runs the bench on the top's
+synthesized and final netlists, which this machine did not have; the
+sign-off runs top-s24 and top-s24s ran it with the bench of 1e4ec5d.
+The netlist simulations of ``tb/netlist/`` (four-state reset, BIST) do
+not reset the core domain during BIST either.

@@ -38,6 +38,7 @@ bench-3     611d05e  pass, 4,000 results per kilocycle  29 of 30         19 of 2
 bench-4     9199720  pass, 4,000 results per kilocycle  28 of 30         19 of 20            100% (563 lines, 212 branches)
 bench-5     29afb8d  pass, 4,000 results per kilocycle  29 of 30         19 of 20            100% (565 lines, 212 branches)
 bench-6     90c87d9  pass, 4,000 results per kilocycle  30 of 30         20 of 20            100% (575 lines, 212 branches)
+bench-7     07b60b3  pass, 4,000 results per kilocycle  30 of 30         20 of 20            100% (575 lines, 212 branches)
 =========== ======== ================================== ================ =================== ============
 
 Record: ``bench_mutants.rst``.

@@ -80,8 +80,8 @@ probe and a comment) in the working tree, not a clean-clone release run;
 | top global route | no overflow | 0 at global route; no router violation after the route and the ECO | top-g43, top-r20, top-e12 |
 | static IR drop, partition share | at most 0.6% | 0.45% on VSS at 15.65 mW, sustained workload; 0.28% at 6.55 mW, shift | slice-s22, slice-s22s |
 | static IR drop, top share | at most 1.8% | 1.19% at 64.5 mW, sustained workload; 0.71% at 43.6 mW, shift ([runs/ir_drop.rst](runs/ir_drop.rst) for the grid) | top-s24, top-s24s |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | bench-6, top-s24 |
-| coverage | 90% of lines and branches | 100% and 100% | bench-6, top-s24 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | bench-7, top-s24 |
+| coverage | 90% of lines and branches | 100% and 100% | bench-7, top-s24 |
 | sign-off in four modes, both levels | SIGNOFF PASS | partition: SIGNOFF PASS on both workloads, 29 pass; top: **SIGNOFF OPEN** on both workloads, 28 pass, `macros` open on its pending row; slack, routing, electrical, clocks, drc, lvs, equiv and ir pass | slice-s22, slice-s22s, top-s24, top-s24s |
 | flat timing, every mode and corner | pass | 8 of 8 sessions pass: setup +5.0 ps at SS, hold +2.7 ps at FF (capture, out of a partition's record pins) | flat timing on top-s24 |
 
@@ -141,6 +141,12 @@ and fourteenth passes, [runs/top_thirteenth_pass.rst](runs/top_thirteenth_pass.r
   the AXI request paths once their minimum delays were set, while a query
   of the `axi_clk` group listed them (probe on top-e11). The hold repair
   itself sees them.
+- The bench's `+test=bist` resets the core domain during BIST since
+  commit 07b60b3 ([runs/bench_mutants.rst](runs/bench_mutants.rst), run
+  bench-7: bench, mutants and coverage on the RTL pass). The sign-off runs
+  top-s24 and top-s24s ran the bench of 1e4ec5d, so `gatesim` has not
+  run this case on the synthesized and final netlists. No layout of the
+  current commits was on the machine to run it on.
 
 ## Outside the sign-off command
 
